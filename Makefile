@@ -149,7 +149,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 # CI steps on the placed layout, after the flow's folders are known
 .PHONY: ci-function ci-equiv ci-early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci-equiv: $(FLOW_BUILD)/3_place.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/3_place.v EQUIV_SCAN=1

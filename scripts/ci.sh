@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 steps=(
-  "bench and mutants:ci-function"
+  "bench, coverage and mutants:ci-function"
   "synthesis to placement:place"
   "floorplan conformance:floorplan-check"
   "floorplan check fails a bad layout:test-floorplan-check"
