@@ -30,9 +30,6 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # floorplan
 set start_utilization 0.53
-# Placement adds tie cells and repair buffers, 11% over the synthesized cells with their
-# scan twins, so we size the core for the placed area.
-set placement_growth 1.11
 set aspect_ratio 1.5
 set core_margin 20.0
 set site CoreSite
