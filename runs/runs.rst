@@ -120,6 +120,14 @@ all with free tracks left.
      -
      - 0
      -
+   * - core_from_placement
+     - routed ECO
+     - 0.032
+     - 0.000
+     - 0.138
+     -
+     -
+     - 4,258,937
 
 Sign-off's slack and electrical checks on the final layout of each full run:
 
@@ -142,3 +150,7 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - 0.026
      - 0.113
      - passed
+   * - core_from_placement
+     - -0.740
+     - 0.079
+     - 1 slew pin over
