@@ -205,7 +205,7 @@ TRACE_DIR := $(CHECKS)/trace
 TRACE_LEAST_CYCLES ?= 10000
 TRACE_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(BENCH_FILES)
 
-$(TRACE_DIR)/sky130.trace: $(KIT_SKY130)/kit.mk FORCE
+$(TRACE_DIR)/sky130.trace: $(SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
 	$(call need,trace_compare,$(SKY130_NETLIST))
 	@mkdir -p $(TRACE_DIR)
 	@echo "Workload on $(SKY130_NETLIST)"
