@@ -128,7 +128,7 @@ define clock_tree
 	@failed=0; \
 	for corner in $(2); do \
 	  name=$$(sed -n "s/^set kit($$corner,corner) //p" $(KIT_IHP)/kit.tcl); \
-	  spef=$$(ls -t $(BUILD)/signoff*/*/parasitics/$$name.spef 2>/dev/null | head -1 || true); \
+	  spef=$$(ls -t $(BUILD)/signoff*/*/parasitics/$$name.spef $(BUILD)/signoff*/parasitics/$$name.spef 2>/dev/null | head -1 || true); \
 	  if [ -n "$$spef" ] && [ "$$spef" -ot "$(CLOCK_DEF)" ]; then spef=; fi; \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(3) \
 	    $(CLOCK_TCL) > $(CLOCK_DIR)/$(1)_$$corner.log 2>&1 \
