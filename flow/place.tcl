@@ -28,6 +28,8 @@ source $flow_dir/scan_chains.tcl
 # timed placement of the stitched netlist
 global_placement -timing_driven -density $place_density
 source $flow_dir/ties.tcl
+source $flow_dir/clock_gates.tcl
+set split_gates [split_clock_gates]
 estimate_parasitics -placement
 
 # port buffers and electrical repair
@@ -39,8 +41,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
-if {[count_clock_gates] != $clock_gates} {
-  error "placement left [count_clock_gates] of $clock_gates clock gates"
+if {[count_clock_gates] != $clock_gates + $split_gates} {
+  error "placement left [count_clock_gates] clock gates, of $clock_gates and $split_gates split off"
 }
 
 # slow corner timing before the clock tree

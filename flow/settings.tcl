@@ -27,6 +27,12 @@ set corner_libs [dict create \
 set ocv_derate 0.05
 set test_controls {scan_en test_mode}
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_output GCLK
+# A clock gate whose registers lie in two groups this far apart, centre to centre and
+# each of at least the given size, is cloned after placement: a subtree over such a span
+# took its registers 0.5 ns past the rest of the tree (run clock_gate_split).
+set clock_gate_split_um 250.0
+set clock_gate_min_group 8
 
 # floorplan
 set start_utilization 0.53

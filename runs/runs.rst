@@ -128,6 +128,14 @@ all with free tracks left.
      -
      -
      - 4,258,937
+   * - clock_gate_split
+     - routed ECO
+     - 0.403
+     - 0.000
+     - 0.140
+     -
+     - 0
+     -
 
 Sign-off's slack and electrical checks on the final layout of each full run:
 
@@ -154,3 +162,7 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - -0.740
      - 0.079
      - 1 slew pin over
+   * - clock_gate_split
+     - 0.046
+     - 0.108
+     - passed
