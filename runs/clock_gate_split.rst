@@ -62,3 +62,7 @@ The sign-off groups run on the split layout all passed, with 42.952 mW of power.
 check and the trace comparison passed on it. Utilization read 54.5% at placement, against the 53% start,
 and stays a listed miss. drc, rtl, coverage and mutants did not run in this trial; the whole run from a
 clean checkout is recorded separately.
+
+The same groups were run again with the record check (``--only ...,record --record --out
+build/signoff_rec -j 8``), which wrote this layout's 19 figures to runs/signoff.csv: setup +0.046 ns,
+hold +0.108 ns, power 42.952 mW, wire 5.04 m, cells 940,740 um2.
