@@ -124,10 +124,13 @@ test-floorplan-check: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_place.def
 	@grep -q "^FAIL floorplan_check" $(FLOW_BUILD)/turned_macro.log
 	@echo "test-floorplan-check: the check failed the turned memory and the moved pin, as it must"
 
-# picture of the placed layout
+# pictures of the placed and the final layout; doc/layout.png is a copy of the final one
 PICTURE_RESOLUTION ?= 2.5
+.PHONY: final-picture
 layout-picture: $(FLOW_BUILD)/3_place.png
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def scripts/layout_picture.tcl flow/settings.tcl
+final-picture: $(FLOW_BUILD)/nse_final.png
+	cp $< doc/layout.png
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl flow/settings.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
