@@ -166,3 +166,7 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - 0.046
      - 0.108
      - passed
+   * - clean_checkout_signoff
+     - 0.046
+     - 0.108
+     - passed

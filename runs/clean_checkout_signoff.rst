@@ -1,0 +1,66 @@
+Whole sign-off from a clean checkout
+====================================
+
+Commit ``1b1f145`` was cloned into an empty folder and ``make signoff`` was run there with an empty HOME
+(39 min 42 s at the committed thread counts). It built both kits' netlists and the layout to GDS, wrote the
+feed points, ran ``signoff run signoff/nse.toml`` with every group in both modes at the three corners, and
+then our own checks (``make -k checks``). The layout came out identical to the one recorded in
+clock_gate_split (the same figures to the last digit). The command's lines and our checks' verdicts:
+
+.. code-block:: text
+
+   PASS feed_points: wrote build/integration/nse_power.toml
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  crossings    6 of 6 items passed, 94 s
+   PASS  placement    3 of 3 items passed, 130 s
+   PASS  antenna      1 of 1 items passed, 181 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  bench        16 of 16 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 289 s
+   PASS  electrical   19 of 19 items passed, 292 s
+   PASS  corners      12 of 12 items passed, 295 s
+   PASS  slack        39 of 39 items passed, 295 s
+   PASS  macros       7 of 7 items passed, 304 s
+   PASS  coverage     3 of 3 items passed, 365 s
+   PASS  constrained  19 of 19 items passed, 423 s
+   PASS  clocks       16 of 16 items passed, 423 s
+   PASS  exceptions   3 of 3 items passed, 423 s
+   PASS  sdc          23 of 23 items passed, 424 s
+   PASS  rtl          7 of 7 items passed, 448 s
+   PASS  lvs          10 of 10 items passed, 608 s
+   PASS  routing      6 of 6 items passed, 1487 s
+   PASS  power        4 of 4 items passed, 1562 s
+   PASS  ir           2 of 2 items passed, 1981 s
+   PASS  gatesim      24 of 24 items passed, 2029 s
+   PASS  drc          3 of 3 items passed, 2035 s
+   PASS  mutants      2 of 2 items passed, 2132 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_vector_interval_cycles=12 bench_lanes=3 bench_export_latency_cycles=8 bench_mvectors_per_s=9.58 bench_cycles=41973 synth_cells=43810 die_area_um2=4.2697e+06 core_area_um2=4.0889e+06 cell_area_um2=9.4074e+05 wire_length_um=5.0368e+06 power_mw=42.952 period_ns=8.695 setup_slack_ns=0.045858 hold_slack_ns=0.10771 timed_endpoints=36780 exceptions=8 excepted_endpoints=4526 max_delays_ns=8 vector_interval_rounding=33
+   SIGNOFF PASS nse: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS scan_shift: 8 chains of up to 936 flops shift 2824 cycles
+   PASS reset_x: no control output unknown in 3367 clk cycles after reset, 86 transfers, 32 vectors
+   PASS reset_x: no control output unknown in 3367 clk cycles after reset, 86 transfers, 32 vectors
+   PASS clock_tree slow: insertion 2.437 ns (limit 2.70), skew 0.330 ns (limit 0.60)
+   PASS clock_tree typ: insertion 1.560 ns (limit 2.70), skew 0.239 ns (limit 0.60)
+   PASS clock_tree fast: insertion 1.060 ns (limit 2.70), skew 0.178 ns (limit 0.60)
+   FAIL utilization: placed 54.5% against the start of 53.0%, within 1.0 points
+   PASS trace_compare: 41964 cycles identical
+   signoff: FAILED
+
+The lock group was not applicable in the clean folder, which has no copy of the locked limits beside it; it
+passes in the working tree. The command's notes, in short: the extraction rules are nominal, and sign-off
+reads the late and early wires with 1.12 and 0.88 times their capacitance; the memories are black boxes
+to LVS and DRC, and DRC did not check density; 135 of 25,142 rtl compare points rest on 20,000 random cycles;
+mutants 93 and 98 survive, as doc/verification.rst explains; IR drop is static.
+
+Sign-off gave SIGNOFF PASS. ``make signoff`` still failed, on our utilization check alone (54.5% placed
+against the 53% start, listed in signoff/pending).
