@@ -39,6 +39,92 @@ if {![file isdirectory $stages]} {
     puts stderr "equiv: missing stages folder $stages"
     exit 1
 }
+
+# clock gates split by placement
+# The layout clones a clock gate whose registers lie far apart, and names the copy after
+# its original with _split. Each copy must take the same clock, enable and test enable
+# as its original, through buffers at most; the two then give the same gated clock, and
+# the copy is merged back into its original, so that the checker sees the clocks as
+# synthesized.
+proc gate_pins {body} {
+    set pins [dict create]
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)} $body] {
+        dict set pins $pin [string trim $net]
+    }
+    return $pins
+}
+# A net's source through buffers, since repair and the scan enable tree put buffers ahead of
+# either gate.
+proc buffer_sources {text} {
+    set sources [dict create]
+    set pattern {\s(sg13g2_buf_\d+)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(([^;]*)\);}
+    foreach {all cell name body} [regexp -all -inline $pattern $text] {
+        set pins [gate_pins $body]
+        if {[dict exists $pins A] && [dict exists $pins X]} {
+            dict set sources [dict get $pins X] [dict get $pins A]
+        }
+    }
+    return $sources
+}
+proc net_source {sources net} {
+    set seen 0
+    while {[dict exists $sources $net] && $seen < 1000} {
+        set net [dict get $sources $net]
+        incr seen
+    }
+    return $net
+}
+proc merge_split_gates {text} {
+    set sources [buffer_sources $text]
+    set gates [dict create]
+    set pattern {\s(sg13g2_s?lgcp_1)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(([^;]*)\);}
+    foreach {all cell name body} [regexp -all -inline $pattern $text] {
+        dict set gates [string trim $name] [list $all [gate_pins $body]]
+    }
+    set merged 0
+    dict for {name entry} $gates {
+        if {![regexp {^(.*)_split$} $name -> original]} {
+            continue
+        }
+        if {![dict exists $gates $original]} {
+            puts stderr "equiv: clock gate copy $name has no original $original"
+            exit 1
+        }
+        lassign $entry copy_text copy_pins
+        set original_pins [lindex [dict get $gates $original] 1]
+        foreach pin {CLK GATE SCE} {
+            set a [expr {[dict exists $copy_pins $pin] ? [net_source $sources [dict get $copy_pins $pin]] : "(none)"}]
+            set b [expr {[dict exists $original_pins $pin] ? [net_source $sources [dict get $original_pins $pin]] : "(none)"}]
+            if {$a ne $b} {
+                puts stderr "equiv: clock gate copy $name takes $pin from $a, its original from $b"
+                exit 1
+            }
+        }
+        if {![dict exists $copy_pins GCLK] || ![dict exists $original_pins GCLK]} {
+            puts stderr "equiv: clock gate copy $name or its original drives nothing"
+            exit 1
+        }
+        set copy_net [dict get $copy_pins GCLK]
+        set original_net [dict get $original_pins GCLK]
+        # The copy goes, then every pin on its gated clock moves to the original's.
+        set text [string map [list $copy_text ""] $text]
+        set before $text
+        if {[string index $copy_net 0] eq "\\"} {
+            set text [string map [list "($copy_net )" "($original_net )" "($copy_net)" "($original_net)"] $text]
+        } else {
+            regsub -all "\\(\\s*[string map {$ \\$} $copy_net]\\s*\\)" $text "($original_net)" text
+        }
+        if {$text eq $before} {
+            puts stderr "equiv: no register takes the gated clock of $name"
+            exit 1
+        }
+        incr merged
+    }
+    puts "equiv: $merged clock gate copies merged into their originals"
+    return $text
+}
+
+set netlist_text [merge_split_gates [read_text $netlist]]
 set files [split [string trim [read_text $file_list]] \n]
 set liberty [lmap path $liberty { exec realpath $path }]
 
@@ -66,7 +152,7 @@ if {[catch {exec gatesyn ref {*}$ref_options {*}$files >@ stdout 2>@ stderr}]} {
 }
 
 # netlist copy
-set text [read_text $netlist]
+set text $netlist_text
 if {$scan} {
     set edits 0
     incr edits [regsub {(module\s+nse\s*\([^;]*?)\s*scan_out\s*,} $text {\1} text]
