@@ -156,3 +156,18 @@ ci-equiv: $(FLOW_BUILD)/3_place.v
 
 ci-early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff_early
+
+# The check must refuse a copy of a clock gate whose enable is not its original's.
+EQUIV_SPLIT_DIR := $(BUILD)/equiv_split
+.PHONY: test-equiv-split
+test-equiv-split: $(FLOW_BUILD)/3_place.v
+	@mkdir -p $(EQUIV_SPLIT_DIR)
+	@sed -f tests/cases/equiv_split_gate.sed $< > $(EQUIV_SPLIT_DIR)/bad.v
+	@! cmp -s $< $(EQUIV_SPLIT_DIR)/bad.v || { echo "test-equiv-split: the case changed nothing"; exit 1; }
+	@if $(EQUIV_RUN_SCAN) $(EQUIV_SPLIT_DIR)/work $(SYNTH_DIR)/files.txt $(EQUIV_SPLIT_DIR)/bad.v $(EQUIV_STAGES) \
+	  $(KIT_IHP_SLOW_CELL_LIB) $(KIT_IHP_SLOW_MACRO_LIB) > $(EQUIV_SPLIT_DIR)/bad.out 2>&1; then \
+	  cat $(EQUIV_SPLIT_DIR)/bad.out; echo "test-equiv-split: the check passed a copy with its own enable"; exit 1; \
+	fi
+	@grep "^equiv: clock gate copy" $(EQUIV_SPLIT_DIR)/bad.out
+	@grep -q "^equiv: clock gate copy .* takes GATE from 1'b0, its original from" $(EQUIV_SPLIT_DIR)/bad.out
+	@echo "test-equiv-split: the check refused the copy, as it must"

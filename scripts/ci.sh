@@ -10,6 +10,7 @@ steps=(
   "floorplan conformance:floorplan-check"
   "floorplan check fails a bad layout:test-floorplan-check"
   "equivalence of the placed netlist:ci-equiv"
+  "equivalence refuses a bad clock gate copy:test-equiv-split"
   "early sign-off of the placed layout:ci-early"
 )
 
