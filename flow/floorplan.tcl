@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(FLOW_CELL_AREA_UM2)] && $::env(FLOW_CELL_AREA_UM2) ne ""} {
   puts "Cell area of the netlist [format %.0f $cell_area] um2, planned $::env(FLOW_CELL_AREA_UM2) um2 used"
   set cell_area $::env(FLOW_CELL_AREA_UM2)
+} else {
+  puts "Cell area of the netlist [format %.0f $cell_area] um2, placed [format %.0f [expr {$cell_area * $placement_growth}]] um2 planned"
+  set cell_area [expr {$cell_area * $placement_growth}]
 }
 
 # outline

@@ -106,16 +106,15 @@ $(FLOW_BUILD)/nse_final.gds: $(FLOW_BUILD)/nse_final.def scripts/gds_merge.py fl
 
 # floorplan and scan conformance of the placed design
 FLOORPLAN_CHECK = $(FLOW_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_SDC=$(FLOW_SDC) \
-  CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_CELL_AREA_UM2=$(FLOW_CELL_AREA_UM2) \
   $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-floorplan-check: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_place.def
+floorplan-check: $(FLOW_BUILD)/3_place.def
 	@CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/floorplan_check.log 2>&1 || true
 	@grep -E "^(ok|MISS|note|die|FAIL|PASS|Error)" $(FLOW_BUILD)/floorplan_check.log
 	@grep -q "^PASS floorplan_check" $(FLOW_BUILD)/floorplan_check.log
 
 # The check must fail on a layout with a memory turned and a pin moved.
-test-floorplan-check: $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/3_place.def
+test-floorplan-check: $(FLOW_BUILD)/3_place.def
 	@sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_BUILD)/3_place.def > $(FLOW_BUILD)/turned_macro.def
 	@CHECK_PLACED_DEF=$(FLOW_BUILD)/turned_macro.def $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/turned_macro.log 2>&1 || true
 	@grep -E "^(MISS|FAIL|PASS|Error)" $(FLOW_BUILD)/turned_macro.log

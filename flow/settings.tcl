@@ -36,6 +36,11 @@ set clock_gate_min_group 8
 
 # floorplan
 set start_utilization 0.53
+# Placement adds tie cells, port buffers and repair buffers, 7.6% over the synthesized
+# cells with their scan twins. The core is sized for 3% more than the netlist: a core
+# for the whole growth missed setup in sign-off, and this one holds the placed design
+# within a point of the start (run placed_core).
+set placement_growth 1.03
 set aspect_ratio 1.5
 set core_margin 20.0
 set site CoreSite

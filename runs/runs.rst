@@ -136,6 +136,14 @@ all with free tracks left.
      -
      - 0
      -
+   * - placed_core, growth 3%
+     - routed ECO
+     - 0.389
+     - 0.000
+     - 0.132
+     -
+     - 0
+     - 4,312,400
 
 Sign-off's slack and electrical checks on the final layout of each full run:
 
@@ -169,4 +177,8 @@ Sign-off's slack and electrical checks on the final layout of each full run:
    * - clean_checkout_signoff
      - 0.046
      - 0.108
+     - passed
+   * - placed_core
+     - 0.043
+     - 0.126
      - passed

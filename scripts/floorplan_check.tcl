@@ -89,38 +89,23 @@ proc pin_side {inst} {
   return none
 }
 
-# starting utilization, on the floorplan before any cell is added
-read_def $::env(CHECK_FLOORPLAN_DEF)
-set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set master [$inst getMaster]
-  set dbu [$block getDbUnitsPerMicron]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-if {[info exists ::env(CHECK_CELL_AREA_UM2)] && $::env(CHECK_CELL_AREA_UM2) ne ""} {
-  puts "note the floorplan was sized for $::env(CHECK_CELL_AREA_UM2) um2 of cells, not the netlist's [format %.0f $cell_area]"
-  set cell_area $::env(CHECK_CELL_AREA_UM2)
-}
-lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-set utilization [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "starting utilization %.1f%%" [expr {100 * $utilization}]]
-odb::dbChip_destroy [[ord::get_db] getChip]
-
 # placed design
 read_def $::env(CHECK_PLACED_DEF)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set dbu [$block getDbUnitsPerMicron]
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set utilization [expr {$used_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "placed utilization %.1f%%" [expr {100 * $utilization}]]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 judge [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "core aspect %.3f" $aspect]
 set margin [expr {min($core_x0 - $die_x0, $core_y0 - $die_y0, $die_x1 - $core_x1, $die_y1 - $core_y1)}]
