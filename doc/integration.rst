@@ -10,10 +10,11 @@ clock, time and test the block.
 Outline and layers
 ------------------
 
-The core is sized from the placed cell area and the memories at a starting utilization of 53%, at 1.5:1 with
-the long side east-west, and lies 20.16 um inside the die's west and east edges and 22.68 um inside its south
-and north edges. The die therefore follows the netlist. In the current layout it is 2,515.68 x 1,697.22 um
-(4.27 mm2), with the origin at the south-west corner. The eight power and covariance memories stand in two
+The core is sized from the cell area and the memories at a starting utilization of 53%, at 1.5:1 with the
+long side east-west, and lies 20.16 um inside the die's west and east edges and 22.68 um inside its south and
+north edges. The cell area is the synthesized one with 3% added for the cells that placement adds, and the
+placed design then reads 53.9%. The die therefore follows the netlist. In the current layout it is
+2,529.60 x 1,704.78 um (4.31 mm2), with the origin at the south-west corner. The eight power and covariance memories stand in two
 columns against the east side, and the tone table stands upright at the north end of the west column, as the
 specification's section "Floorplan" describes.
 
