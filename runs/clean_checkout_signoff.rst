@@ -1,6 +1,9 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Commit 1b1f145
+--------------
+
 Commit ``1b1f145`` was cloned into an empty folder and ``make signoff`` was run there with an empty HOME
 (39 min 42 s at the committed thread counts). It built both kits' netlists and the layout to GDS, wrote the
 feed points, ran ``signoff run signoff/nse.toml`` with every group in both modes at the three corners, and
@@ -64,3 +67,66 @@ mutants 93 and 98 survive, as doc/verification.rst explains; IR drop is static.
 
 Sign-off gave SIGNOFF PASS. ``make signoff`` still failed, on our utilization check alone (54.5% placed
 against the 53% start, listed in signoff/pending).
+
+Commit d52fae2
+--------------
+
+After the core was sized for 3% over the synthesized cells (run placed_core), commit ``d52fae2`` was cloned
+into an empty folder and ``make signoff`` run there the same way, with an empty HOME (44 min 0 s). The
+layout, its GDS and the figures were the same as those that run placed_core recorded. Every step passed,
+and ``make signoff`` ended with ``signoff: every step passed``:
+
+.. code-block:: text
+
+   PASS feed_points: wrote build/integration/nse_power.toml
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 85 s
+   PASS  crossings    6 of 6 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  antenna      1 of 1 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 159 s
+   PASS  bench        16 of 16 items passed, 270 s
+   PASS  coverage     3 of 3 items passed, 360 s
+   PASS  parasitics   3 of 3 items passed, 516 s
+   PASS  electrical   19 of 19 items passed, 517 s
+   PASS  corners      12 of 12 items passed, 518 s
+   PASS  slack        39 of 39 items passed, 518 s
+   PASS  rtl          7 of 7 items passed, 549 s
+   PASS  macros       7 of 7 items passed, 565 s
+   PASS  power        4 of 4 items passed, 596 s
+   PASS  lvs          10 of 10 items passed, 632 s
+   PASS  routing      6 of 6 items passed, 910 s
+   PASS  ir           2 of 2 items passed, 1871 s
+   PASS  clocks       16 of 16 items passed, 1975 s
+   PASS  exceptions   3 of 3 items passed, 1975 s
+   PASS  constrained  19 of 19 items passed, 1975 s
+   PASS  sdc          23 of 23 items passed, 1976 s
+   PASS  gatesim      24 of 24 items passed, 2087 s
+   PASS  mutants      2 of 2 items passed, 2254 s
+   PASS  drc          3 of 3 items passed, 2361 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_vector_interval_cycles=12 bench_lanes=3 bench_export_latency_cycles=8 bench_mvectors_per_s=9.58 bench_cycles=41973 synth_cells=43810 die_area_um2=4.3124e+06 core_area_um2=4.1308e+06 cell_area_um2=9.3694e+05 wire_length_um=4.9233e+06 power_mw=42.26 period_ns=8.695 setup_slack_ns=0.042667 hold_slack_ns=0.12571 timed_endpoints=36782 exceptions=8 excepted_endpoints=4526 max_delays_ns=8 vector_interval_rounding=33
+   SIGNOFF PASS nse: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS scan_shift: 8 chains of up to 936 flops shift 2824 cycles
+   PASS reset_x: no control output unknown in 3367 clk cycles after reset, 86 transfers, 32 vectors
+   PASS reset_x: no control output unknown in 3367 clk cycles after reset, 86 transfers, 32 vectors
+   PASS clock_tree slow: insertion 2.461 ns (limit 2.70), skew 0.386 ns (limit 0.60)
+   PASS clock_tree typ: insertion 1.555 ns (limit 2.70), skew 0.257 ns (limit 0.60)
+   PASS clock_tree fast: insertion 1.048 ns (limit 2.70), skew 0.185 ns (limit 0.60)
+   PASS utilization: placed 53.9% against the start of 53.0%, within 1.0 points
+   PASS trace_compare: 41964 cycles identical
+   sky130 timing at clk 12.500 ns: worst setup slack 1.092 ns
+   sky130 timing: PASS
+   signoff: every step passed
+
+The command's notes were those of the run above, with the feed points now 369 of each net. Lock is not
+applicable in the clean folder only because it has no copy of the locked limits beside it; it passed in the
+working tree in run placed_core.
