@@ -232,7 +232,9 @@ synthesis to the GDS, and then runs the sign-off command and our own checks.
      - From the final layout, scan chains included
    * - Parasitics
      - ``nse_slow_1p08V_125C.spef`` and the other two corners
-     - The kit's extraction rules hold one nominal model, so the three are alike
+     - The kit's extraction rules hold one nominal model; each corner's capacitance is scaled as sign-off
+       reads it, 1.12 times at the slow corner and 0.88 times at the fast one, and the timing models are
+       written from these files
    * - Constraints
      - ``sdc/nse_func.sdc``, ``sdc/nse_shift.sdc`` and the files they read
      - Functional and scan shift modes

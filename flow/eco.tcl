@@ -1,11 +1,30 @@
 # Routed ECO of nse: timing and hold repair on extracted wires, then an incremental route
 source [file dirname [file normalize [info script]]]/setup.tcl
+source [file dirname [file normalize [info script]]]/wires.tcl
+
+# Routed wires as sign-off reads them: extracted with the kit's nominal rules, then each
+# corner's capacitance scaled as routed_wire_scale gives.
+proc read_routed_wires {} {
+  global rcx_rules routed_wire_scale timing_corners
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  set spef $::env(FLOW_OUTPUT)_wires.spef
+  write_spef $spef
+  foreach corner $timing_corners {
+    set scaled $::env(FLOW_OUTPUT)_wires_$corner.spef
+    write_scaled_spef $spef $scaled [dict get $routed_wire_scale $corner]
+    if {[llength $timing_corners] > 1} {
+      read_spef -corner $corner $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_routed_wires
 puts "timing of the routed design"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -62,6 +81,6 @@ check_antennas
 
 save_stage $::env(FLOW_OUTPUT)
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_routed_wires
 report_clock_trees
 report_stage_timing

@@ -89,7 +89,7 @@ $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_route.def &: $(FLOW_BUILD)/6_route.sum
 	@grep -E "^(worst slack|tns)" $(FLOW_BUILD)/6_route.log
 
 $(FLOW_BUILD)/7_eco.sum: $(FLOW_BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(FLOW_COMMON) flow/eco.tcl
+	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(FLOW_COMMON) flow/eco.tcl flow/wires.tcl
 
 $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.def &: $(FLOW_BUILD)/7_eco.sum
 	$(call flow_run,$(FLOW_BUILD)/7_eco,flow/eco.tcl,FLOW_INPUT=$(FLOW_BUILD)/6_route.odb $(ROUTED_ENV),$(PNR_ROUTE_FLAGS))

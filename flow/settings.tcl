@@ -122,13 +122,17 @@ set memory_clock_lead 0.05
 
 # repair behind the tree
 # Memory inputs need hold slack in hand, 0.85 to 1.05 ns of hold at the slow corner.
-# Sign-off reads long wires up to 0.45 ns later than our extraction, and slews at
-# memory inputs up to 30% slower, so the routed ECO keeps more setup slack and leaves room
-# under the slew and load limits.
+# The kit's extraction rules are nominal. Sign-off reads the routed wires with 1.12 times
+# their capacitance at the slow corner and 0.88 times at the fast one; the routed ECO
+# reads them so too. On nominal wires its slack had read 0.35 to 0.73 ns better than
+# sign-off; so read, 0.04 to 0.06 ns (run routed_wires_as_signoff). Its setup margin
+# covers what the incremental route changes after the repair, and it leaves room under
+# the slew and load limits, since slews at memory inputs read up to 30% slower in sign-off.
 set setup_margin 0.05
 set hold_margin 0.1
-set routed_setup_margin 0.6
+set routed_setup_margin 0.25
 set routed_limit_margin 35
+set routed_wire_scale {slow 1.12 typical 1.0 fast 0.88}
 
 # placement and routing
 set signal_layers Metal2-Metal5

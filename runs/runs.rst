@@ -144,6 +144,14 @@ all with free tracks left.
      -
      - 0
      - 4,312,400
+   * - routed_wires_as_signoff, wires scaled as sign-off reads them
+     - routed ECO
+     - 0.156
+     - 0.000
+     - 0.131
+     -
+     - 0
+     - 4,312,400
 
 Sign-off's slack and electrical checks on the final layout of each full run:
 
@@ -181,4 +189,8 @@ Sign-off's slack and electrical checks on the final layout of each full run:
    * - placed_core
      - 0.043
      - 0.126
+     - passed
+   * - routed_wires_as_signoff
+     - 0.119
+     - 0.125
      - passed

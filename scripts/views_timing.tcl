@@ -18,9 +18,13 @@ foreach lef [list $tech_lef $cell_lef $macro_lef] {
 read_def $::env(VIEWS_DEF)
 
 # parasitics
-# The kit's extraction rules hold one nominal model, so every corner's SPEF comes from it.
+# The kit's extraction rules hold one nominal model. Each corner's SPEF is that
+# extraction with the capacitance scaled as sign-off scales it (routed_wire_scale).
+source [file dirname [file dirname [file normalize [info script]]]]/flow/wires.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(VIEWS_SPEF)
+write_spef $::env(VIEWS_SPEF).nominal
+write_scaled_spef $::env(VIEWS_SPEF).nominal $::env(VIEWS_SPEF) [dict get $routed_wire_scale $corner]
+file delete $::env(VIEWS_SPEF).nominal
 read_spef $::env(VIEWS_SPEF)
 
 # The constraints come without set_driving_cell, which would add the input driver's
