@@ -105,8 +105,8 @@ the chip's grid and package up to those points adds on top, so the chip must bud
 ours.
 
 With the default chip grid, the sign-off analysis of the routed layout at the typical corner gave the
-following drop. The power is that of the bench's sustained workload on the final netlist, 41.9 mW, of which
-11.4 mW is in the memories.
+following drop, in the whole sign-off run of commit ``e4ffac2`` from a clean checkout. The power is that of
+the bench's sustained workload on the final netlist, 42.3 mW, of which 11.4 mW is in the memories.
 
 .. list-table::
    :header-rows: 1
@@ -116,18 +116,18 @@ following drop. The power is that of the bench's sustained workload on the final
      - Worst drop
      - Budget
    * - VDD
-     - 363
-     - 0.52 mV (0.043%)
+     - 369
+     - 0.46 mV (0.038%)
      - 36 mV (3%)
    * - VSS
-     - 381
-     - 0.79 mV (0.066%)
+     - 369
+     - 0.68 mV (0.057%)
      - 36 mV (3%)
 
-On both rails the worst point is a buffer of the ``clk`` tree at (850, 487) um, just west of the memory
-columns. By our estimate a TopMetal1 strap adds only about 10 uV between two feeds 150 um apart, so the drop
-comes almost wholly from the vias and rails below TopMetal1. A chip that moves the straps or changes the pitch
-still reruns the analysis with its own figures, as above.
+The worst points are two logic cells: an a22oi_1 at (1704, 328) um on VDD and an and3_1 at
+(1697, 1293) um on VSS. By our estimate a TopMetal1 strap adds only about 10 uV between two feeds 150 um
+apart, so the drop comes almost wholly from the vias and rails below TopMetal1. A chip that moves the straps
+or changes the pitch still reruns the analysis with its own figures, as above.
 
 Clock
 -----

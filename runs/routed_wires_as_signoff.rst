@@ -27,7 +27,8 @@ incremental route. Electrical passed in every trial.
      - 0.043
      - 0.126
      - 0.35
-   * - slew limit 1.2 ns on the design before the electrical repair (build/flow_g)
+   * - slew limit 1.2 ns on the design before the electrical repair, 0.78 ns less its 35% margin
+       (build/flow_g)
      - 0.346
      - -0.388
      - 0.118
@@ -65,16 +66,18 @@ incremental route. Electrical passed in every trial.
 
 The committed ECO rerun at 7 threads in place of 8 (build/flow_p) wrote the same DEF as at 8. The slew
 limits made the electrical repair insert 210 and 620 buffers; sign-off's worst path in build/flow_g then
-ran through one of them, a buf_8 that drives 600 fF to an and-or gate 1.67 ns away. On nominal wires the
+ran through one of them, a buf_8 on a 600 fF net behind which the next gate, an a22oi_1, took 1.67 ns. On nominal wires the
 ECO's figure stayed near 0.3 to 0.4 ns while sign-off's ran from -0.388 to +0.043 ns: a change that left
 the flow's figure alone, the area price, moved sign-off's by 0.17 ns.
 
 With the wires scaled, the routed design before the repair reads -1.423 ns where it read -0.661, and the
 timing repair ends at the same 0.083 ns in all four trials, on the path into
 ``u_power.g_memory[3].g_line[1].sum[47]``; the incremental route then decides the last few hundredths.
-The flow's figure now comes within 0.04 to 0.06 ns of sign-off's. The margin's setting (0.25, 0.4 or 0.6
-ns) and the area price changed what the route left between +0.045 and +0.119 ns of sign-off slack, one
-layout each; the kept layout is the best of these four draws, not a figure that the flow can promise.
+The flow's figure now comes within 0.04 to 0.06 ns of sign-off's. Run placed_core had read the wires so
+on the cores sized for 0% and 8% growth, where sign-off missed by 0.014 and 0.104 ns; on the kept core,
+sized for 3%, all four trials pass. The margin's setting (0.25, 0.4 or 0.6 ns) and the area price changed
+what the route left between +0.045 and +0.119 ns of sign-off slack, one layout each; the kept layout is the
+best of these four draws, not a figure that the flow can promise.
 
 Fix. The routed ECO extracts the routed wires, writes the SPEF with each corner's capacitance unit scaled
 as sign-off scales it (``routed_wire_scale`` in the flow settings), and times and repairs on those files.

@@ -182,7 +182,7 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - 0.046
      - 0.108
      - passed
-   * - clean_checkout_signoff
+   * - clean_checkout_signoff, 1b1f145
      - 0.046
      - 0.108
      - passed
@@ -191,6 +191,10 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - 0.126
      - passed
    * - routed_wires_as_signoff
+     - 0.119
+     - 0.125
+     - passed
+   * - clean_checkout_signoff, e4ffac2
      - 0.119
      - 0.125
      - passed
