@@ -1,6 +1,9 @@
 Whole sign-off from a clean checkout
 ====================================
 
+In the command's lines below, the lock line's path to the folder of the locked limits is replaced by a
+bracketed description.
+
 Commit 1b1f145
 --------------
 
@@ -14,7 +17,7 @@ clock_gate_split (the same figures to the last digit). The command's lines and o
 
    PASS feed_points: wrote build/integration/nse_power.toml
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [folder of the locked limits], so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 9 s
@@ -82,7 +85,7 @@ and ``make signoff`` ended with ``signoff: every step passed``:
    PASS feed_points: wrote build/integration/nse_power.toml
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [folder of the locked limits], so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 9 s
    PASS  structure    7 of 7 items passed, 30 s
@@ -143,7 +146,7 @@ for that run. Every step passed, and ``make signoff`` ended with ``signoff: ever
 .. code-block:: text
 
    PASS feed_points: wrote build/integration/nse_power.toml
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [folder of the locked limits], so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
