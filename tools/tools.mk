@@ -7,6 +7,8 @@ THREADS ?= 4
 SYNTH ?= gatesyn
 SYNTH_IHP = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_ihp.tcl
 SYNTH_SKY130 = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_sky130.tcl
+# the same synthesis with every module kept, for the count by unit
+SYNTH_UNITS = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_units.tcl
 
 # place and route
 PNR ?= laypnr
