@@ -15,7 +15,8 @@ STAMP := scripts/stamp.sh
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SKY130_FILES := $(subst rtl/tech/ihp/,rtl/tech/sky130/,$(DESIGN_FILES))
 
-.PHONY: all kit synth synth-sky130 sky130-timing test-sky130-timing test-sram-wrappers equiv early lock ci FORCE
+.PHONY: all kit synth synth-sky130 sky130-timing test-sky130-timing test-sram-wrappers size-by-unit test-size-by-unit \
+  equiv early lock ci FORCE
 all: synth
 
 # kits
@@ -111,6 +112,33 @@ test-sram-wrappers: $(KIT_IHP)/kit.mk $(KIT_SKY130)/kit.mk
 	  $(KIT_IHP_MACRO_VERILOG) $(KIT_SKY130_MACRO_VERILOG) > $(WRAPPER_DIR)/sim.log 2>&1 \
 	  || { tail -20 $(WRAPPER_DIR)/sim.log; exit 1; }
 	grep -E '^PASS' $(WRAPPER_DIR)/sim.log
+
+# cells and registers by unit
+# A synthesis that keeps every module gives each unit its own cells, and the sign-off
+# netlist gives the flat total beside them.
+SIZE_DIR := $(BUILD)/size$(TRIAL)
+SIZE_TABLE := $(SIZE_DIR)/size_by_unit.rst
+SIZE_BY_UNIT = python3 scripts/size_by_unit.py --liberty $(KIT_IHP_SLOW_CELL_LIB) --macro $(KIT_IHP_MACRO)
+
+size-by-unit: $(SIZE_TABLE)
+
+$(SIZE_TABLE): $(SYNTH_NETLIST) scripts/size_by_unit.py tools/synth_units.tcl
+	rm -rf $(SIZE_DIR)
+	mkdir -p $(SIZE_DIR)
+	$(SYNTH_UNITS) $(KIT_IHP)/kit.tcl $(SYNTH_DIR)/files.txt $(SYNTH_SDC) $(SIZE_DIR) > $(SIZE_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SIZE_DIR)/synth.log; exit 1; }
+	$(SIZE_BY_UNIT) --units $(SIZE_DIR)/nse_units.v --flat $(SYNTH_NETLIST) --output $@
+	cat $@
+
+# a cell that belongs to no unit must stop the table
+test-size-by-unit:
+	mkdir -p $(SIZE_DIR)
+	if $(SIZE_BY_UNIT) --units tests/cases/size_unknown_unit.v --flat tests/cases/size_unknown_unit.v \
+	  --output $(SIZE_DIR)/unknown_unit.rst > $(SIZE_DIR)/unknown_unit.log 2>&1; then \
+	  echo "test-size-by-unit: the table took a cell of no unit"; exit 1; \
+	fi
+	grep '^FAIL size_by_unit: cell u_spare._1_ (sg13g2_inv_1) fits 0 units' $(SIZE_DIR)/unknown_unit.log
+	echo "test-size-by-unit: the table refused the cell, as it must"
 
 # equivalence of the last netlist to the RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)

@@ -2,10 +2,10 @@ Integration notes for the noise spectrum estimator
 ==================================================
 
 The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 115 MHz (8.695 ns) at the slow corner. It
-holds about 31,000 standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its function,
-floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port and register
-is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to place, feed,
-clock, time and test the block.
+holds about 44,000 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
+function, floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port
+and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
+place, feed, clock, time and test the block.
 
 Outline and layers
 ------------------

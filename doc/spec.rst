@@ -444,7 +444,164 @@ Size
 ----
 
 The estimate is 31,000 placed cells: lanes with partial sums 17,000, slicers 3,600, and the averaging,
-monitor, APB and control 10,000. The locked planned size is 62,000, so the synthesized netlist may hold 93,000
-cells without buffers and ties. The kit has no full-adder cell, so adders cost four to five cells a bit. LANES
-is set within 3 to 6 to the value whose placed count comes nearest 31,000, and the counts are kept in the run
-records.
+monitor, APB and control 10,000. The input stage's 1,200 come on top, so the units add up to 31,800. No lane
+count comes near the estimate. The trial synthesis at three lanes gave 43,602 to 43,819 cells, as the
+synthesis report counts them with the nine memories (run records "Lane trial" and "Three lanes"). The locked
+planned size is therefore 44,000 synthesized cells, which replaces the estimate. The sign-off command allows
+1.5 times the plan, so the synthesized netlist may hold 66,000 cells without buffers and ties. In the whole
+sign-off of commit ``e4ffac2`` it holds 43,810 cells, 41,443 of them without buffers and ties. The kit has no
+full-adder cell, so adders cost four to five cells a bit. LANES is set within 3 to 6 to the value whose placed
+count comes nearest 31,000, and the counts are kept in the run records.
+
+The outline follows from the size. The synthesized cells take 814,377 um2 when each flip-flop is counted at
+the size of the scan flip-flop that replaces it, and the nine memories take 1,350,922 um2. At the 53% start
+they need a core of 4.09 mm2, about 2,476 x 1,650 um at 1.5:1, and with a 20 um ring a die of about 2,516 x
+1,690 um (4,252,000 um2). The locked limits hold the die to at most 4,340,000 um2, which keeps one point of
+utilization in hand (4,332,000 um2 at 52%). In the whole sign-off of commit ``e4ffac2`` from a clean checkout
+the die is 2,529.60 x 1,704.78 um, or 4,312,411 um2. Its core is sized for 3% more cells than synthesis gives,
+because placement adds buffers and ties (run record "Core sized for part of the placement growth").
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The synthesized netlist is flat, and most of its combinational cells have generated names. So ``make
+size-by-unit`` synthesizes the same RTL once more with the same script and settings, but keeps every module
+and builds it where it stands. No logic is then optimized across a module border, and each cell belongs to the
+module that holds its logic. That costs 1,260 cells, or 2.9%, since the run gives 45,070 cells against the
+43,810 of the flat netlist. It gives the same 7,482 registers, unit by unit, since registers keep their names
+in both netlists. The table was written at commit ``1937522``, whose RTL is that of the freeze, and leaves out
+the nine memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Estimate
+     - Cells
+     - Registers
+   * - Lanes (3)
+     - ``nse_lane``
+     - 10,000 (4 lanes)
+     - 6,946
+     - 595
+   * - Partial sums
+     - ``nse_accum``
+     - 7,000
+     - 4,974
+     - 2,955
+   * - Lanes with partial sums, together
+     -
+     - 17,000
+     - 11,920
+     - 3,550
+   * - Slicers (8)
+     - ``nse_slicer``
+     - 3,600
+     - 4,367
+     - 160
+   * - Input stage
+     - ``nse_input``
+     - 1,200
+     - 637
+     - 340
+   * - Power update
+     - ``nse_power``
+     - 2,500
+     - 9,493
+     - 620
+   * - Covariance averager
+     - ``nse_cov``
+     - 2,500
+     - 5,307
+     - 725
+   * - Monitor
+     - ``nse_monitor``
+     - 2,500
+     - 6,472
+     - 692
+   * - APB bridge, registers
+     - ``nse_apb``, ``nse_regs``
+     - 1,500
+     - 3,410
+     - 792
+   * - Memory control
+     - ``nse_memctl``
+     - 1,000
+     - 692
+     - 14
+   * - Memory ports (9)
+     - ``nse_mem_port``
+     -
+     - 2,223
+     - 585
+   * - Top level, resets, memory wrappers
+     - ``nse``, ``nse_reset_sync``, ``nse_sram_512x64``
+     -
+     - 549
+     - 4
+   * - Averaging, monitor, APB and control, together
+     -
+     - 10,000
+     - 28,146
+     - 3,432
+   * - All units
+     -
+     - 31,800
+     - 45,070
+     - 7,482
+   * - Sign-off synthesis, flat
+     -
+     -
+     - 43,810
+     - 7,482
+
+The lanes, the partial sums and the input stage come in under their estimates. The lane estimate was made for
+four lanes, 7,500 cells at three, and each lane takes about 2,300. The other units are over, the memory
+control once its nine ports are counted with it, and the averaging, monitor, APB and control take 2.8 times
+their estimate. Their cells are held as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Estimate
+     - What holds the cells
+   * - Power update
+     - 9,493
+     - 2,500
+     - Each of the eight lines has its own update. Stage 1 shifts the 12-bit mantissa by k and then by the
+       exponent (up to 31 places) into a 52-bit sum, with a 20-bit subtractor and a 52-bit adder. Stage 2
+       finds the leading one of the 51-bit sum, shifts a 13-bit window out of it and rounds. That is about
+       1,100 cells a line. The 620 registers are mostly the eight 51-bit sums and 16-bit codes.
+   * - Monitor
+     - 6,472
+     - 2,500
+     - Each line picks its remove and add thresholds by its constellation size out of 15 and 14 registered
+       16-bit values, 3,712 multiplexer inputs over the eight lines, and compares its code with both. The
+       16-entry proposal FIFO holds 512 of the 692 registers, and each entry has a 32-bit shift
+       multiplexer.
+   * - Covariance averager
+     - 5,307
+     - 2,500
+     - A 28-way select of the 2x25-bit snapshot entries, for each part a 40-bit adder of three terms
+       between shifters by k, a 4-way select of the 64-bit memory word, and the 8-entry export FIFO of
+       71-bit words, which holds 568 of the 725 registers.
+   * - APB bridge, registers
+     - 3,410
+     - 1,500
+     - 792 registers, of which the 29 thresholds take 464 and the memory window's data 64, and a 32-bit
+       read multiplexer over every register word.
+   * - Memory control and memory ports
+     - 2,915
+     - 1,000
+     - Each of the nine ports has a 64-bit read register and selects 76 bits between the datapath and the
+       test side, about 250 cells a port. The memory control selects one of the nine 64-bit read words
+       for the window.
+   * - Slicers
+     - 4,367
+     - 3,600
+     - About 550 cells a slicer for 20 registers: two 14-bit magnitudes and their comparison, a 15-bit sum,
+       two 15-bit error subtractors with saturation, and the clip and corner comparisons of both
+       coordinates.

@@ -3,7 +3,10 @@ Runs
 
 Each row names the run record that made its figures. Slack is the worst over the three corners with the
 5% derates, on the wires of the stage reached. Overflow counts gcell edges over the adjusted capacity,
-all with free tracks left.
+all with free tracks left. The area is that of the standard cells and the nine memories (1,350,922 um2)
+together at the stage reached, as the flow reports it, and is left out where the record does not give it.
+For core_from_placement it is the sum of the record's 947,470 um2 of cells and the memories. The die area
+stands in the sign-off table below.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +18,7 @@ all with free tracks left.
      - Hold (ns)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell and memory area (um2)
    * - lanes_trial, LANES = 3
      - placement
      - -0.780
@@ -63,7 +66,7 @@ all with free tracks left.
      - 0.100
      -
      -
-     - 2,287,411
+     -
    * - grt_adjustment, 0.5, 0.3, 0.15
      - global route
      - -0.692
@@ -111,7 +114,7 @@ all with free tracks left.
      - 0.141
      - 1,071
      - 0
-     - 2,284,006
+     -
    * - memory_clocks
      - routed ECO
      - 0.357
@@ -127,7 +130,7 @@ all with free tracks left.
      - 0.138
      -
      -
-     - 4,258,937
+     - 2,298,392
    * - clock_gate_split
      - routed ECO
      - 0.403
@@ -143,7 +146,7 @@ all with free tracks left.
      - 0.132
      -
      - 0
-     - 4,312,400
+     -
    * - routed_wires_as_signoff, wires scaled as sign-off reads them
      - routed ECO
      - 0.156
@@ -151,9 +154,10 @@ all with free tracks left.
      - 0.131
      -
      - 0
-     - 4,312,400
+     - 2,288,589
 
-Sign-off's slack and electrical checks on the final layout of each full run:
+Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
+record gives it:
 
 .. list-table::
    :header-rows: 1
@@ -162,39 +166,49 @@ Sign-off's slack and electrical checks on the final layout of each full run:
      - Setup (ns)
      - Hold (ns)
      - Electrical
+     - Die (um2)
    * - first_route
      - -0.257
      - -1.210, shift mode
      - 6 slew and 11 load pins over
+     -
    * - shift_hold
      - -0.027
      - 0.123
      - 1 slew pin over
+     -
    * - three_lanes
      - 0.026
      - 0.113
      - passed
+     -
    * - core_from_placement
      - -0.740
      - 0.079
      - 1 slew pin over
+     - 4,443,300
    * - clock_gate_split
      - 0.046
      - 0.108
      - passed
+     -
    * - clean_checkout_signoff, 1b1f145
      - 0.046
      - 0.108
      - passed
+     - 4,269,700
    * - placed_core
      - 0.043
      - 0.126
      - passed
+     - 4,312,400
    * - routed_wires_as_signoff
      - 0.119
      - 0.125
      - passed
+     -
    * - clean_checkout_signoff, e4ffac2
      - 0.119
      - 0.125
      - passed
+     - 4,312,400
