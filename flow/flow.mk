@@ -136,4 +136,24 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl flow/setting
 	  || { tail -20 $@.log; exit 1; }
 	@test -s $@ && echo "Picture $@"
 
+# cells of a placed layout coloured by unit; doc/placement_units.png is a copy of the picture
+# The DEF is read as it stands and is no prerequisite, so that a picture never starts a
+# layout stage.
+PLACEMENT_DEF ?= $(FLOW_BUILD)/3_place.def
+PLACEMENT_BUILD ?= $(FLOW_BUILD)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLACEMENT_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --lef $(PLATFORM_DIR)/lef/$(shell sed -n 's/^set macro_master //p' flow/settings.tcl).lef
+.PHONY: placement-picture placement-picture-doc
+placement-picture:
+	@test -s $(PLACEMENT_DEF) || { echo "FAIL placement-picture: no $(PLACEMENT_DEF)"; exit 1; }
+	@mkdir -p $(PLACEMENT_BUILD)
+	python3 scripts/placement_units.py --def $(PLACEMENT_DEF) $(PLACEMENT_LEFS) \
+	  --tsv $(PLACEMENT_BUILD)/placement_units.tsv --summary $(PLACEMENT_BUILD)/placement_units_summary.tsv
+	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) $(PLACEMENT_LEFS) \
+	  --units $(PLACEMENT_BUILD)/placement_units.tsv --png $(PLACEMENT_BUILD)/placement_units.png
+	@cat $(PLACEMENT_BUILD)/placement_units_summary.tsv
+placement-picture-doc: placement-picture
+	cp $(PLACEMENT_BUILD)/placement_units.png doc/placement_units.png
+
 FORCE:
