@@ -179,9 +179,10 @@ outside the block. Minimum delays are 0 ns for every port.
      - 10.0
 
 Inputs are timed as driven by ``sg13g2_buf_2`` and outputs as loaded by 10 fF. In functional mode the scan
-ports carry nothing and are timed against ``clk`` with no outside delay. The constraints take the mean clock
-arrival from the helper of the sign-off command (``at_mean_arrival``), so a chip flow that reads our SDC must
-source that helper too or put the block's mean arrival in its place.
+ports carry nothing and are timed against ``clk`` with no outside delay. The project's constraints take the
+mean clock arrival from the helper of the sign-off command (``at_mean_arrival``), which names the register
+whose clock arrival lies nearest the mean as a reference pin. The chip reads the standalone constraints of
+the hand-off views instead, where that arrival is already added to every port delay.
 
 Resets
 ------
@@ -210,7 +211,7 @@ Hand-off views
 
 ``make final`` lays the block out to its final DEF and GDS, and ``make views`` writes the hand-off views from
 that layout into build/views/. ``make signoff`` rebuilds everything from a clean checkout, from both kits'
-synthesis to the GDS, and then runs the sign-off command and our own checks.
+synthesis to the GDS, runs the sign-off command and our own checks, and then writes the views.
 
 .. list-table::
    :header-rows: 1
@@ -223,18 +224,46 @@ synthesis to the GDS, and then runs the sign-off command and our own checks.
      - Merged with the kit's cell and SRAM layouts
    * - Abstract
      - ``nse.lef``
-     - Pins, TopMetal1 supply pins and obstructions up to TopMetal1
+     - Pins, TopMetal1 supply pins, and obstructions over the whole block on Metal1 to Metal5 and TopMetal1
    * - Timing
      - ``nse_slow_1p08V_125C.lib``, ``nse_typ_1p20V_25C.lib``, ``nse_fast_1p32V_m40C.lib``
      - Functional mode, one corner written a session, without input drivers
    * - Netlist
-     - ``nse.v``
-     - From the final layout, scan chains included
+     - ``nse.v``, ``nse_synth.v``
+     - From the final layout with the scan chains, and the synthesized netlist
    * - Parasitics
      - ``nse_slow_1p08V_125C.spef`` and the other two corners
      - The kit's extraction rules hold one nominal model; each corner's capacitance is scaled as sign-off
        reads it, 1.12 times at the slow corner and 0.88 times at the fast one, and the timing models are
        written from these files
    * - Constraints
-     - ``sdc/nse_func.sdc``, ``sdc/nse_shift.sdc`` and the files they read
-     - Functional and scan shift modes
+     - ``sdc/nse_func_<corner>.sdc``, ``sdc/nse_shift_<corner>.sdc``
+     - Standalone, one file a mode and corner, port delays resolved to numbers
+   * - Technology wrapper
+     - ``tech_ihp.f``, ``tech_sky130.f`` and the files they list under ``rtl/tech/``
+     - The kit's memory, clock gate and synchronizer wrappers
+   * - sky130 reference
+     - ``sky130/nse.v``, ``sky130/trace_compare.log``
+     - The reference netlist, and its output trace compared with the final IHP netlist on the sustained
+       workload (``make trace-compare``, whose report the views copy)
+
+Each standalone constraint file is written from the project's constraints of its mode with the clock tree
+built, in a session with only its corner loaded. Its header names the reference register of each clock and
+that register's early and late clock arrival. An input delay holds the budget plus the reference's late
+arrival for setup and its early arrival for hold. An output delay holds the budget less the reference's
+early or late arrival and less the common clock path that the analysis credits between the port's register
+and the reference, so that every port keeps the slack it has under the project's constraints.
+
+The timing models give setup and hold with the block's derates and clock-to-output without them, which a
+chip's analysis applies to the model's delay arcs.
+
+``make views`` ends with two checks of its own, which ``make views-check`` also runs alone. The first times
+the final layout at the slow corner once with the project's constraints and once with the standalone ones,
+for each mode, and fails when the worst slack through any port, setup or hold, differs by more than 1 ps.
+The second compares the abstract's size, pin names, sides, layers and extents with the final DEF, and each
+corner's timing model with the block's own setup, hold and clock-to-output at that corner, timed from the
+same constraints without input drivers. It allows 5 ps on setup and hold and 50 ps on clock-to-output, and
+fails on any arc that the block times and the model lacks. The model also gives arcs for the resets and
+for ``scan_in[1]`` against ``pclk``, which the constraints bound by a maximum delay or leave out, and these
+are listed but not compared. ``make test-views-sdc`` and ``make test-views-check`` show both checks failing
+on a port delay moved by 0.5 ns, on a pin moved to another edge, and on a setup arc raised by 10 ns.

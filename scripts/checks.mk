@@ -228,7 +228,7 @@ $(FINAL_NETLIST): FORCE
 	  > $@.log 2>&1 || { tail -5 $@.log; echo "FAIL trace_compare: no netlist written from $(FINAL_DEF)"; exit 1; }
 
 trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace
-	@tclsh scripts/trace_compare.tcl $^ $(TRACE_LEAST_CYCLES)
+	@tclsh scripts/trace_compare.tcl $^ $(TRACE_LEAST_CYCLES) | tee $(TRACE_DIR)/compare.log
 
 # The comparison must fail on a trace with one bit flipped.
 test-trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace

@@ -5,7 +5,7 @@ SIGNOFF_FINAL_GDS := $(FLOW_BUILD)/nse_final.gds
 INTEGRATION := $(BUILD)/integration
 SIGNOFF_TCL = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/settings.tcl $(PNR) $(PNR_FLAGS)
 
-.PHONY: signoff layout-all feed-points test-feed-points views
+.PHONY: signoff layout-all feed-points test-feed-points views views-check test-views-sdc test-views-check
 
 # whole sign-off
 # Every stage is asked for in order, so a clean checkout builds both kits' netlists and
@@ -24,6 +24,7 @@ signoff: layout-all
 	@$(MAKE) --no-print-directory feed-points-current || touch $(SIGNOFF_FAILED)
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory views || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: FAILED"; exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -86,29 +87,157 @@ test-feed-points:
 
 # hand-off views
 # Each corner's Liberty and SPEF are written in a session of their own, with only that
-# corner loaded, from the functional constraints without their input drivers.
+# corner loaded, from the functional constraints without their input drivers. The views
+# take the netlists and the trace comparison that the flow and the checks have made.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS ?= slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_MODES ?= func shift
 MODEL_SDC := $(VIEWS)/model_sdc
+VIEW_LOGS := $(VIEWS)/logs
+TRACE_REPORT := $(TRACE_DIR)/compare.log
 
 views:
-	@test -f $(SIGNOFF_FINAL_DEF) || { echo "views: $(SIGNOFF_FINAL_DEF) is missing"; exit 1; }
-	@test -f $(SIGNOFF_FINAL_GDS) || { echo "views: $(SIGNOFF_FINAL_GDS) is missing"; exit 1; }
+	@for file in $(SIGNOFF_FINAL_DEF) $(SIGNOFF_FINAL_GDS) $(SYNTH_NETLIST) $(SKY130_NETLIST) $(TRACE_REPORT); do \
+	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@test $(TRACE_REPORT) -nt $(SIGNOFF_FINAL_DEF) -a $(TRACE_REPORT) -nt $(SKY130_NETLIST) \
+	  || { echo "views: $(TRACE_REPORT) is older than the final layout or the sky130 netlist; run make trace-compare"; exit 1; }
+	@grep -q '^PASS trace_compare' $(TRACE_REPORT) || { echo "views: $(TRACE_REPORT) holds no pass"; exit 1; }
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/sdc $(MODEL_SDC)
+	mkdir -p $(VIEWS)/sdc $(VIEWS)/sky130 $(MODEL_SDC) $(VIEW_LOGS)
+
+# layout, netlists and abstract
 	cp $(SIGNOFF_FINAL_GDS) $(VIEWS)/nse.gds
-	cp constraints/nse_func.sdc constraints/nse_shift.sdc constraints/nse_interfaces.sdc \
-	  constraints/nse_resets.sdc constraints/nse_crossings.sdc $(VIEWS)/sdc/
-	for file in $(VIEWS)/sdc/*.sdc; do sed '/^set_driving_cell/d' $$file > $(MODEL_SDC)/$$(basename $$file); done
-	! grep -q set_driving_cell $(MODEL_SDC)/*.sdc
+	cp $(SYNTH_NETLIST) $(VIEWS)/nse_synth.v
 	VIEWS_DEF=$(SIGNOFF_FINAL_DEF) VIEWS_LEF=$(VIEWS)/nse.lef VIEWS_NETLIST=$(VIEWS)/nse.v \
-	  $(SIGNOFF_TCL) scripts/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	  $(SIGNOFF_TCL) scripts/views_abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/abstract.log; exit 1; }
+
+# technology wrappers, one file list a kit
+	printf '%s\n' $(filter rtl/tech/ihp/%,$(DESIGN_FILES)) > $(VIEWS)/tech_ihp.f
+	printf '%s\n' $(filter rtl/tech/sky130/%,$(SKY130_FILES)) > $(VIEWS)/tech_sky130.f
+	test -s $(VIEWS)/tech_ihp.f -a -s $(VIEWS)/tech_sky130.f
+	cp --parents $$(cat $(VIEWS)/tech_ihp.f $(VIEWS)/tech_sky130.f) $(VIEWS)/
+
+# sky130 reference and its trace comparison
+	cp $(SKY130_NETLIST) $(VIEWS)/sky130/nse.v
+	cp $(TRACE_REPORT) $(VIEWS)/sky130/trace_compare.log
+	cp $(TRACE_DIR)/sky130.log $(VIEWS)/sky130/workload_sky130.log
+	cp $(TRACE_DIR)/ihp.log $(VIEWS)/sky130/workload_ihp.log
+
+# timing models, parasitics and standalone constraints, a corner at a time
+	for file in $(filter-out $(SKY130_SDC),$(wildcard constraints/nse_*.sdc)); do sed '/^set_driving_cell/d' $$file > $(MODEL_SDC)/$$(basename $$file); done
+	! grep -q set_driving_cell $(MODEL_SDC)/*.sdc
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair##*:}; \
 	  VIEWS_DEF=$(SIGNOFF_FINAL_DEF) VIEWS_CORNER=$$corner VIEWS_LIBRARY=nse_$$name \
 	    VIEWS_SDC=$(MODEL_SDC)/nse_func.sdc VIEWS_LIB=$(VIEWS)/nse_$$name.lib VIEWS_SPEF=$(VIEWS)/nse_$$name.spef \
-	    $(SIGNOFF_TCL) scripts/views_timing.tcl > $(VIEWS)/timing_$$name.log 2>&1 \
-	    || { tail -20 $(VIEWS)/timing_$$name.log; exit 1; }; \
+	    $(SIGNOFF_TCL) scripts/views_timing.tcl > $(VIEW_LOGS)/timing_$$name.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/timing_$$name.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEWS_DEF=$(SIGNOFF_FINAL_DEF) VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS)/nse_$$name.spef \
+	      VIEWS_MODE_SDC=constraints/nse_$$mode.sdc VIEWS_STANDALONE_SDC=$(VIEWS)/sdc/nse_$${mode}_$$name.sdc \
+	      $(SIGNOFF_TCL) scripts/views_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_$$name.log 2>&1 \
+	      || { tail -20 $(VIEW_LOGS)/sdc_$${mode}_$$name.log; exit 1; }; \
+	    grep '^views_sdc' $(VIEW_LOGS)/sdc_$${mode}_$$name.log; \
+	  done; \
 	done
-	ls -l $(VIEWS)
+	@$(MAKE) --no-print-directory views-check
+	ls -l $(VIEWS) $(VIEWS)/sdc $(VIEWS)/sky130
+
+# own checks of the views
+# The standalone constraints must give every port the slack that the project's give,
+# at the first corner. The abstract must match the DEF's outline and pins, and each
+# timing model the block's own port timing at its corner.
+VIEW_CHECK_CORNER := $(firstword $(subst :, ,$(firstword $(VIEW_CORNERS))))
+VIEW_CHECK_NAME := $(lastword $(subst :, ,$(firstword $(VIEW_CORNERS))))
+VIEW_SLACK_TOLERANCE_NS ?= 0.001
+VIEW_CHECK_TOLERANCE_NS ?= 0.005
+VIEW_DELAY_TOLERANCE_NS ?= 0.05
+VIEW_OBSTRUCTIONS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEW_PORTS = PORT_DEF=$(SIGNOFF_FINAL_DEF) $(SIGNOFF_TCL)
+
+# $(1) run name, $(2) mode, $(3) standalone constraints
+define views_sdc_check
+	@mkdir -p $(VIEW_LOGS)
+	@PORT_CORNER=$(VIEW_CHECK_CORNER) PORT_SPEF=$(VIEWS)/nse_$(VIEW_CHECK_NAME).spef PORT_SDC=constraints/nse_$(2).sdc \
+	  PORT_SLACKS=$(VIEW_LOGS)/$(1)_project.txt $(VIEW_PORTS) scripts/views_sdc_check.tcl > $(VIEW_LOGS)/$(1)_project.log 2>&1 \
+	  || { tail -5 $(VIEW_LOGS)/$(1)_project.log; echo "FAIL views_sdc: no port slacks under constraints/nse_$(2).sdc"; exit 1; }
+	@PORT_CORNER=$(VIEW_CHECK_CORNER) PORT_SPEF=$(VIEWS)/nse_$(VIEW_CHECK_NAME).spef PORT_SDC=$(3) \
+	  PORT_SLACKS=$(VIEW_LOGS)/$(1).txt PORT_REFERENCE=$(VIEW_LOGS)/$(1)_project.txt PORT_TOLERANCE_NS=$(VIEW_SLACK_TOLERANCE_NS) \
+	  $(VIEW_PORTS) scripts/views_sdc_check.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(views_sdc|PASS|FAIL|\S+ (setup|hold):)' $(VIEW_LOGS)/$(1).log || true; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q '^FAIL views_sdc' $(VIEW_LOGS)/$(1).log || echo "FAIL views_sdc: ended with status $$status"; \
+	  exit 1; \
+	fi
+endef
+
+# $(1) abstract, $(2) timing models
+define views_check
+	@python3 scripts/views_check.py --def $(SIGNOFF_FINAL_DEF) --lef $(1) --obstructions "$(VIEW_OBSTRUCTIONS)" \
+	  --check-tolerance $(VIEW_CHECK_TOLERANCE_NS) --delay-tolerance $(VIEW_DELAY_TOLERANCE_NS) \
+	  $(foreach pair,$(VIEW_CORNERS),$(VIEWS)/nse_$(lastword $(subst :, ,$(pair))).lib=$(VIEW_LOGS)/port_timing_$(lastword $(subst :, ,$(pair))).txt) \
+	  $(2)
+endef
+
+VIEW_SDC_CHECKS := $(addprefix views-sdc-check-,$(VIEW_MODES))
+.PHONY: $(VIEW_SDC_CHECKS)
+
+$(VIEW_SDC_CHECKS): views-sdc-check-%:
+	@if grep -nE '^ *source|reference_pin|at_mean_arrival' $(VIEWS)/sdc/nse_$*_*.sdc; then \
+	  echo "FAIL views_sdc: the standalone constraints of $* read the sign-off helper"; exit 1; \
+	fi
+	$(call views_sdc_check,slack_$*,$*,$(VIEWS)/sdc/nse_$*_$(VIEW_CHECK_NAME).sdc)
+
+views-check: $(VIEW_SDC_CHECKS)
+	@test -f $(VIEWS)/nse.lef || { echo "FAIL views_check: $(VIEWS)/nse.lef is missing"; exit 1; }
+	@for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair##*:}; \
+	  PORT_CORNER=$$corner PORT_SPEF=$(VIEWS)/nse_$$name.spef PORT_SDC=$(MODEL_SDC)/nse_func.sdc \
+	    PORT_TIMING=$(VIEW_LOGS)/port_timing_$$name.txt $(VIEW_PORTS) scripts/views_port_timing.tcl \
+	    > $(VIEW_LOGS)/port_timing_$$name.log 2>&1 \
+	    || { tail -5 $(VIEW_LOGS)/port_timing_$$name.log; echo "FAIL views_check: no port timing at $$name"; exit 1; }; \
+	done
+	$(call views_check,$(VIEWS)/nse.lef,)
+
+# The slack comparison must fail on a copy whose feq_valid arrives 0.5 ns later.
+test-views-sdc:
+	@test -f $(VIEWS)/sdc/nse_func_$(VIEW_CHECK_NAME).sdc || { echo "FAIL test-views-sdc: no views in $(VIEWS)"; exit 1; }
+	@sed -f tests/cases/views_sdc_late_input.sed $(VIEWS)/sdc/nse_func_$(VIEW_CHECK_NAME).sdc > $(VIEW_LOGS)/late_input.sdc
+	@! cmp -s $(VIEWS)/sdc/nse_func_$(VIEW_CHECK_NAME).sdc $(VIEW_LOGS)/late_input.sdc \
+	  || { echo "test-views-sdc: the case changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory views-sdc-late > $(VIEW_LOGS)/late_input.out 2>&1; then \
+	  cat $(VIEW_LOGS)/late_input.out; echo "test-views-sdc: the check passed a late feq_valid"; exit 1; \
+	fi
+	@grep -E '^(feq_valid|FAIL)' $(VIEW_LOGS)/late_input.out
+	@grep -q '^feq_valid setup: slack .* ns, reference .* ns' $(VIEW_LOGS)/late_input.out
+	@grep -q '^FAIL views_sdc: 1 port slacks differ' $(VIEW_LOGS)/late_input.out
+	@echo "test-views-sdc: the check failed the late feq_valid, as it must"
+
+.PHONY: views-sdc-late
+views-sdc-late:
+	$(call views_sdc_check,late_input,func,$(VIEW_LOGS)/late_input.sdc)
+
+# The view check must fail an abstract with feq_valid on another side, and a slow model
+# that asks 10 ns more setup of feq_valid.
+test-views-check:
+	@test -f $(VIEWS)/nse.lef || { echo "FAIL test-views-check: no views in $(VIEWS)"; exit 1; }
+	@sed -f tests/cases/views_moved_pin.sed $(VIEWS)/nse.lef > $(VIEW_LOGS)/moved_pin.lef
+	@sed -f tests/cases/views_late_setup.sed $(VIEWS)/nse_$(VIEW_CHECK_NAME).lib > $(VIEW_LOGS)/late_setup.lib
+	@! cmp -s $(VIEWS)/nse.lef $(VIEW_LOGS)/moved_pin.lef || { echo "test-views-check: the pin case changed nothing"; exit 1; }
+	@! cmp -s $(VIEWS)/nse_$(VIEW_CHECK_NAME).lib $(VIEW_LOGS)/late_setup.lib \
+	  || { echo "test-views-check: the model case changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory views-check-bad > $(VIEW_LOGS)/bad_views.out 2>&1; then \
+	  cat $(VIEW_LOGS)/bad_views.out; echo "test-views-check: the check passed a moved pin and a changed arc"; exit 1; \
+	fi
+	@grep -E '^(pin feq_valid|.*feq_valid setup|FAIL)' $(VIEW_LOGS)/bad_views.out
+	@grep -q '^pin feq_valid on side south in the abstract, west in the DEF' $(VIEW_LOGS)/bad_views.out
+	@grep -q 'late_setup.lib: feq_valid setup rise from clk: model .* ns, block .* ns' $(VIEW_LOGS)/bad_views.out
+	@grep -q '^FAIL views_check' $(VIEW_LOGS)/bad_views.out
+	@echo "test-views-check: the check failed the moved pin and the changed arc, as it must"
+
+.PHONY: views-check-bad
+views-check-bad:
+	$(call views_check,$(VIEW_LOGS)/moved_pin.lef,$(VIEW_LOGS)/late_setup.lib=$(VIEW_LOGS)/port_timing_$(VIEW_CHECK_NAME).txt)
