@@ -5,142 +5,197 @@ The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 115 MHz (8.695
 holds about 44,000 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
 function, floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port
 and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
-place, feed, clock, time and test the block.
+place, feed, clock, time and test the block from the files that ``make views`` writes.
 
-Outline and layers
-------------------
+The figures of the layout come from the whole sign-off of commit ``e4ffac2`` from a clean checkout (run
+record "Whole sign-off from a clean checkout", section "Commit e4ffac2"). Each section keeps them in one table
+whose title names that run, and the pin tables are generated from that run's final DEF, so that all of them
+can be renewed together after a new layout.
 
-The core is sized from the cell area and the memories at a starting utilization of 53%, at 1.5:1 with the
-long side east-west, and lies 20.16 um inside the die's west and east edges and 22.68 um inside its south and
-north edges. The cell area is the synthesized one with 3% added for the cells that placement adds, and the
-placed design then reads 53.9%. The die therefore follows the netlist. In the current layout it is
-2,529.60 x 1,704.78 um (4.31 mm2), with the origin at the south-west corner. The eight power and covariance memories stand in two
-columns against the east side, and the tone table stands upright at the north end of the west column, as the
-specification's section "Floorplan" describes.
+Outline
+-------
 
-Signals use Metal1 to Metal5 only, and every signal pin sits on the die edge. TopMetal1 carries the supply
-straps, which are the block's VDD and VSS pins. TopMetal2 is left free over the whole block for the chip.
+The block is a rectangle, and its core lies inside a ring that holds no cells, only the supply straps and the
+wires from the pins. The core was sized from the synthesized cell area,
+with 3% added for the cells that placement adds, and the nine memories at a starting utilization of 53%, at
+1.5:1 with the long side east-west. The eight power and covariance memories stand in two columns against the
+east side, and the tone table stands upright at the north end of the west column (specification, section
+"Floorplan").
 
-.. list-table::
+.. list-table:: Outline, run "Whole sign-off from a clean checkout", commit e4ffac2
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Pins
-     - Layer
-   * - FEQ input
-     - west, below the tone table
-     - ``feq_data``, ``feq_ready``, ``feq_valid``, ``feq_flags``, ``feq_tone`` (north end)
-     - Metal3
-   * - Bit-swap proposals
-     - east, channel A
-     - ``swap_data``, ``swap_ready``, ``swap_valid``
-     - Metal3
-   * - Covariance export
-     - east, channel B
-     - ``cov_data``, ``cov_group``, ``cov_last``, ``cov_ready``, ``cov_valid``
-     - Metal3
-   * - Core clock
-     - south, below the gap between the memory columns
-     - ``clk``
-     - Metal2
-   * - APB, resets, test controls
-     - south
-     - ``pclk``, ``presetn``, ``apb_*``, ``rst_n``, ``test_mode``, ``scan_en``
-     - Metal2
-   * - Scan chains
-     - south
-     - ``scan_in[n]`` and ``scan_out[n]`` side by side, one pair below each eighth of the core's width
-     - Metal2
+   * - Figure
+     - Value
+   * - Die
+     - 2,529.60 x 1,704.78 um (4.31 mm2), origin at the south-west corner
+   * - Core
+     - 2,489.28 x 1,659.42 um, from (20.16, 22.68) um
+   * - Ring around the core
+     - 20.16 um on the west and east, 22.68 um on the south and north
 
-The router's pin placer spreads the APB, reset and test pins along the south edge, so their places can move
-between layouts. The LEF abstract gives every pin's place.
+Pins
+----
+
+Every signal pin sits on the die edge, on Metal3 on the west and east edges and on Metal2 on the south edge.
+The north edge has no signal pins. The layout's pin script places the interfaces from the macros' places:
+the FEQ input on the west edge below the tone table with the tone index at its north end, the proposals and
+the export at the east ends of channels A and B, ``clk`` below the gap between the memory columns, and each
+pair ``scan_in[n]`` and ``scan_out[n]`` below its eighth of the core's width. The router's pin placer spreads
+the APB, reset and test pins over the rest of the south edge, so their order is mixed and can change between
+layouts. ``apb_paddr[1:0]`` are not used inside the block, because the interface ignores address bits 1 and
+0, and the placer puts them wherever it finds room.
+
+The tables below are generated from the final DEF by ``make pin-table`` (scripts/pin_table.py) and copied
+here by ``make doc-pins``. Rows run along each edge from its south or west end. A bus takes one row, or more
+where its pins lie far apart, and "Bit 0 at" names the end of its span that holds bit 0. The abstract gives
+every pin exactly.
+
+.. include:: pins.rst
+
+Routing over the block
+----------------------
+
+The abstract (``nse.lef``) obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the chip places
+nothing inside the block and routes over it on TopMetal2 only. TopMetal2 is free everywhere over the block.
+TopVia2 may land only on the block's TopMetal1 supply pins. Signal pins are reached from outside the outline
+on their own layer. The block's shapes reach its edges, since the signal pins lie on them and the TopMetal1
+straps run to the south and north edges. The chip therefore keeps its own shapes on Metal1 to TopMetal1 a
+spacing rule away from the outline, except for the wires that meet a pin. The abstract gives each signal
+pin's antenna gate and diffusion areas for the chip's antenna check.
+
+Metal fill
+----------
+
+The block comes without metal fill on any layer, and the sign-off DRC did not check density (its note
+"density was not checked"). The chip fills the block's area together with its own, on every layer up to
+TopMetal2, and checks the density rules after fill. The memories are black boxes to our DRC and LVS, and
+``nse.gds`` holds them as the kit's layouts.
+
+Our extraction saw no fill. Fill raises the capacitance of the wires, and the block's setup slack at the slow
+corner is only +0.119 ns in the same run, so the chip should time the block again on an extraction with
+fill.
 
 Power
 -----
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Inside, Metal1 rails run along the cell
-rows and the memories' Metal4 supply pins are crossed by Metal5 straps. Above them, TopMetal1 straps 4 um wide
-run north-south over the whole height of the block at a pitch of 75.6 um for each net, VSS from x = 40.16 um
-and VDD from x = 77.96 um (centre lines), with a few shorter straps beside the memories. All TopMetal1 straps
-are pins.
+rows and Metal5 straps cross the memories' Metal4 supply pins. Above them, TopMetal1 straps of VDD and VSS
+alternate north-south over the whole height of the block, and the table "Supply pins" above gives every
+strap, shorter ones included. Their width and pitch are set by ``top_strap_width`` and ``top_strap_pitch`` in
+the flow settings. All TopMetal1 straps are pins, and nothing else connects the
+block to the chip's grid.
 
 The chip feeds the block from TopMetal2 straps that run east-west across it, with a via array (TopVia2)
-wherever a chip strap crosses a TopMetal1 strap of its own net. Nothing else connects the block to the chip's
-grid. We assume a chip grid with one VDD and one VSS strap in every 150 um, VSS half a pitch (75 um) north of
-VDD. That is what a chip team would choose for a block of this size under a bump array of about 150 um. With
-straps 10 um wide it takes about an eighth of TopMetal2 and leaves the rest for the chip's own wiring, and it
-gives 11 straps of each net over the block's height. Each full-height TopMetal1 strap is then fed every 150
-um, so no point of it lies more than 75 um from a feed.
+wherever a chip strap crosses a TopMetal1 strap of its own net. We assume a chip grid with one VDD and one
+VSS strap in every 150 um, VSS half a pitch (75 um) north of VDD, and the first VDD strap 75 um north of the
+block's south edge. That is what a chip team would choose for a block of this size under a bump array of about
+150 um. It gives 11 straps of each net over the block's height, and each full-height TopMetal1 strap is fed
+every 150 um, so no point of it lies more than 75 um from a feed.
 
-Our IR-drop analysis feeds the block only at these crossings. The script scripts/feed_points.tcl reads the
-TopMetal1 straps of VDD and VSS from the layout, places the chip's straps at the given pitch and offset, and
-writes a feed point at every crossing into signoff/nse_power.toml, which the sign-off configuration reads.
+Our IR-drop analysis feeds the block only at these crossings. ``make feed-points`` reads the TopMetal1 straps
+from the final layout, places the chip's straps at the given pitch (``FEED_PITCH_UM``, 150 um) and offset
+(``FEED_OFFSET_UM``, 75 um), and writes a feed point at every crossing into the sign-off configuration. The
+sign-off command then solves the static drop of each rail with ideal supplies at the feed points, at the
+typical corner (1.2 V, 25 C), with the power of the bench's sustained workload on the final netlist. The
+memories draw their current at their supply pins, and their own grids are not in the analysis. A chip whose
+straps differ from these sends us their pitch and the offset of its first VDD strap from the block's south
+edge, and we repeat the analysis with them.
 
-.. list-table::
+The static IR drop must stay within 3% of the supply on each rail, which is 36 mV at 1.2 V (the
+specification's section "Budgets"). The chip's grid and package drop adds to the block's, so the 3% is
+shared between the two levels. The block is flat and keeps no share for levels inside it. It used the share
+below, and the chip may take the rest, from its bumps to the feed points.
+
+.. list-table:: Power and static IR drop, run "Whole sign-off from a clean checkout", commit e4ffac2
    :header-rows: 1
 
-   * - Parameter
-     - Default
-     - Make variable
-   * - Chip TopMetal2 pitch, per net
-     - 150 um
-     - ``FEED_PITCH_UM``
-   * - First VDD strap, from the block's south edge
-     - 75 um (VSS at 150 um)
-     - ``FEED_OFFSET_UM``
-   * - Analysis corner
-     - typical, 1.2 V, 25 C
-     - ``FEED_CORNER``
-
-The default offset puts the first VDD strap half a pitch inside the south edge. Once the block's place in the
-chip is known, run ``make feed-points FEED_PITCH_UM=... FEED_OFFSET_UM=...`` with the chip's own figures and
-then ``signoff run signoff/nse.toml --only power,ir``. The script stops with an error when the layout has no
-TopMetal1 straps or when no chip strap crosses them, and ``make test-feed-points`` shows both.
-
-The static IR drop must stay within 3% of the supply on each rail at the typical corner, which is 36 mV at 1.2
-V (the specification's section "Budgets"). The block is flat, so this budget is not split between levels
-inside it. It covers only the block's own grid, from the TopMetal1 feed points down to the cells. The drop in
-the chip's grid and package up to those points adds on top, so the chip must budget its own share apart from
-ours.
-
-With the default chip grid, the sign-off analysis of the routed layout at the typical corner gave the
-following drop, in the whole sign-off run of commit ``e4ffac2`` from a clean checkout. The power is that of
-the bench's sustained workload on the final netlist, 42.3 mW, of which 11.4 mW is in the memories.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Feed points
-     - Worst drop
-     - Budget
-   * - VDD
+   * - Figure
+     - VDD
+     - VSS
+   * - Feed points
      - 369
+     - 369
+   * - Worst drop in the block
      - 0.46 mV (0.038%)
-     - 36 mV (3%)
-   * - VSS
-     - 369
      - 0.68 mV (0.057%)
-     - 36 mV (3%)
+   * - Share of the 36 mV budget
+     - 1.3%
+     - 1.9%
+   * - Left to the chip
+     - 35.5 mV
+     - 35.3 mV
+   * - Worst point
+     - ``_65104_`` (a22oi_1) at (1704.00, 328.44) um
+     - ``_61867_`` (and3_1) at (1696.75, 1292.53) um
+   * - Power of the block, typical corner, sustained workload
+     - 42.3 mW, of which 11.4 mW in the memories
+     -
 
-The worst points are two logic cells: an a22oi_1 at (1704, 328) um on VDD and an and3_1 at
-(1697, 1293) um on VSS. By our estimate a TopMetal1 strap adds only about 10 uV between two feeds 150 um
-apart, so the drop comes almost wholly from the vias and rails below TopMetal1. A chip that moves the straps
-or changes the pitch still reruns the analysis with its own figures, as above.
+The power comes from activity without cell delays, so glitch power is left out. The figures stop at the
+memories' supply pins, whose shapes come from the kit's abstract, so the drop inside the memories is not
+known. By our estimate a TopMetal1 strap adds only about 10 uV between
+two feeds 150 um apart, so the drop comes almost wholly from the vias and rails below TopMetal1, and a chip
+pitch somewhat off ours changes it little.
 
-Clock
------
+Clocks
+------
 
 ``clk`` enters on the south edge below the gap between the memory columns. Its tree runs north in that gap and
-branches along channel A, channel B and the south region. The block's insertion delay on ``clk``, from the pin
-to every register and memory clock pin, is budgeted at 2.7 ns at the slow corner with a skew of 0.6 ns (the
-specification's section "Floorplan"). The FEQ and the coefficient engine are built to that insertion, so the
-chip balances its ``clk`` tree on 2.7 ns at the block's pin. The Liberty views carry the insertion that the
-layout actually has, and ``make clock-tree`` measures insertion and skew at every corner.
+branches along channel A, channel B and the south region. The block's insertion delay on ``clk``, from the
+pin to every register and memory clock pin, is budgeted at 2.7 ns at the slow corner with a skew of 0.6 ns.
+The FEQ and the coefficient engine are built for a block whose insertion is at most 2.7 ns. The chip
+balances its tree on the insertion that the timing models give (their clock tree path arcs on ``clk`` and
+``pclk``), and our check below finds the layout's insertion within that budget at every corner.
+
+``make clock-tree`` measures insertion and skew on sign-off's parasitics at every corner, over every sink of
+``clk``, from the clock's edge at the pin behind the ``sg13g2_buf_2`` that the constraints put there, and
+without the 5% derates. Sign-off measures the mean clock arrival at the port registers, from which every port
+budget counts, and their skew about that mean.
+
+.. list-table:: Clock tree, run "Whole sign-off from a clean checkout", commit e4ffac2
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Budget
+   * - ``clk`` insertion, latest sink
+     - 2.476 ns
+     - 1.563 ns
+     - 1.048 ns
+     - 2.7 ns
+   * - ``clk`` earliest sink (a memory clock pin)
+     - 2.056 ns
+     - 1.280 ns
+     - 0.845 ns
+     -
+   * - ``clk`` skew, memories included
+     - 0.420 ns
+     - 0.283 ns
+     - 0.204 ns
+     - 0.6 ns
+   * - ``clk`` mean arrival at the 1,246 port registers
+     - 2.246 ns
+     - 1.410 ns
+     - 0.935 ns
+     -
+   * - ``clk`` port registers, largest offset from the mean
+     - 0.183 ns
+     - 0.135 ns
+     - 0.107 ns
+     -
+   * - ``pclk`` mean arrival at the 79 port registers
+     - 0.576 ns
+     - 0.365 ns
+     - 0.248 ns
+     -
 
 ``pclk`` (50 MHz) is asynchronous to ``clk`` and only clocks the APB bridge. It needs no balancing against
-``clk``. In scan shift both clocks run at 25 MHz (40 ns), each from its own pin.
+``clk``, but it must stay slower than ``clk``, because the bridge relies on that after an APB reset
+(specification, section "Clocks, resets and crossings"). In scan shift both clocks run at 25 MHz (40 ns), each
+from its own pin.
 
 Port budgets
 ------------
@@ -173,97 +228,172 @@ outside the block. Minimum delays are 0 ns for every port.
      - ``pclk``
      - 8.0
      - 9.0
-   * - Scan, ``scan_*``, shift mode only
-     - ``clk`` and ``pclk`` at 40 ns
+   * - Scan, ``scan_*``, shift mode
+     - ``clk`` at 40 ns
      - 10.0
      - 10.0
+   * - Scan, ``scan_*``, functional mode
+     - ``clk``
+     - 2.0
+     - 2.0
 
-Inputs are timed as driven by ``sg13g2_buf_2`` and outputs as loaded by 10 fF. In functional mode the scan
-ports carry nothing and are timed against ``clk`` with no outside delay. The project's constraints take the
-mean clock arrival from the helper of the sign-off command (``at_mean_arrival``), which names the register
-whose clock arrival lies nearest the mean as a reference pin. The chip reads the standalone constraints of
-the hand-off views instead, where that arrival is already added to every port delay.
+Inputs are timed as driven by ``sg13g2_buf_2`` and outputs as loaded by 10 fF. The scan ports carry nothing in
+functional mode, and their 2 ns there keeps a chain end at a pin a short path. ``rst_n`` and ``presetn`` are
+asynchronous, and the path from each to every clear pin is bounded by a maximum delay of 8 ns.
+
+The project's constraints place each budget at the mean clock arrival through a helper of the sign-off
+command, which names the register whose arrival lies nearest the mean as a reference pin. The chip reads the
+standalone constraints of the hand-off views instead, which name no helper and hold plain numbers for each mode
+and corner. Their header names the reference register of each clock and its early and late arrival. A
+maximum input delay holds the budget plus the reference's late arrival, and a minimum one its early arrival.
+A maximum output delay holds the budget less the reference's early arrival, and a minimum one the late
+arrival taken from 0 ns, and both also lose the common clock path that the analysis credits between the
+port's register and the reference. At the slow corner, for example, an FEQ
+input's delay for setup is the 3.9 ns budget plus the late arrival of a register near the mean of 2.246 ns,
+with its 5% derate. ``make views-check`` times the final layout with both sets of constraints and fails
+when the worst slack of any port, setup or hold, differs by more than 1 ps.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` resets the APB bridge. Both are active low and may be asserted at
-any time, asynchronously. Each is released inside the block through its own two-stage synchronizer
-(``nse_sync``), on ``clk`` or ``pclk``, so the logic leaves reset at the second rising edge of its clock after
-the pin rises. The chip needs no synchronizer of its own. The path from each reset pin to every clear pin is
-bounded by a maximum delay of 8 ns. A reset of one domain alone is allowed, and its effect on the ports is
-given in "Interface of the noise spectrum estimator", section "Resets".
+``rst_n`` resets the core and ``presetn`` resets the APB bridge. Both are active low and may be asserted at any
+time, asynchronously. Each is released inside the block through its own two-stage synchronizer, so the logic
+leaves reset at the second rising edge of its clock after the pin rises, and the chip needs no synchronizer
+of its own. Either reset may be used alone, with the effects below (interface, section "Resets").
 
-After a core reset the block clears its nine memories, which holds ``feq_ready`` low for about 515 cycles of
-``clk``.
+.. list-table::
+   :header-rows: 1
 
-Scan
-----
+   * - Reset alone
+     - Effect
+     - First transfer after the pin rises
+   * - ``rst_n``
+     - Clears the pipeline, group sums, both FIFOs and every register. ``cov_valid`` and ``swap_valid`` fall,
+       and export words and proposals in flight are lost. APB transfers while the APB side sees the core in
+       reset end with ``apb_pslverr`` and have no effect.
+     - ``feq_ready`` stays low while the core clears its nine memories and rises about 515 ``clk`` cycles
+       after the pin. ``cov_ready`` and ``swap_ready`` may be high from the first cycle. An APB transfer is
+       refused with ``apb_pslverr`` until the bridge sees the core running, about three ``clk`` and two
+       ``pclk`` cycles after the core leaves reset, and a memory command then waits for the clear to end.
+   * - ``presetn``
+     - Resets the bridge only. Vectors, exports, proposals and the registers go on. A transfer that the core
+       had already taken completes there, and the APB side never sees its end.
+     - A transfer may begin in the first ``pclk`` cycle. It waits until the core has finished any old
+       transfer and is then carried out.
 
-Full scan uses 8 chains of balanced length, from ``scan_in[n]`` to ``scan_out[n]`` on the south edge.
-``scan_en`` high selects shift, and it is also the test enable of every clock gate. ``test_mode`` is high
-throughout scan test. It bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act on the registers
-directly, and the tester holds both resets inactive while it shifts. The ``pclk`` flops sit together in one
-chain behind a lockup latch, so both clocks must pulse in shift. ``scan_en`` and ``test_mode`` are low in use.
+No port accepts a transfer while the logic behind it is in reset, and ``apb_pready`` stays low while the
+bridge is in reset. Every tone is unloaded after a core reset until software fills the tone table.
+
+Scan test
+---------
+
+Full scan uses 8 chains, each from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. ``scan_en`` high
+selects shift, and it is also the test enable of every clock gate, so every register is clocked in shift.
+``test_mode`` is high throughout scan test. It bypasses both reset synchronizers, so ``rst_n`` and ``presetn``
+clear the registers directly and a reset shorter than a cycle is not stretched. The tester holds both resets
+high while it shifts. ``scan_en`` and ``test_mode`` are low in use.
+
+The tester shifts at 25 MHz (40 ns) and pulses ``clk`` and ``pclk`` together, each on its own pin, as the
+shift constraints time them. The chains are stitched by location, and the ``pclk`` flip-flops sit together
+at the ``scan_in`` end of the chain whose strip holds them (table below). A lockup latch follows them that is
+open while ``pclk`` is low, so the first ``clk`` flip-flop takes the last APB bit half a period after it was
+launched. No test protocol or scan DEF is delivered, and an ATPG tool traces the chains in ``nse.v`` with
+``scan_en`` and ``test_mode`` high. Our constraints have no capture mode, so at-speed capture has not been
+timed. The memories' BIST inputs are tied inactive, and the memories are tested through the APB memory
+window.
+
+.. list-table:: Scan chains, run "Whole sign-off from a clean checkout", commit e4ffac2
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Notes
+   * - 0 and 1
+     - 936
+     - Chain 1 starts with the ``pclk`` flip-flops and the lockup latch.
+   * - 2 to 7
+     - 935
+     -
+   * - All 8
+     - 7,482
+     - No chain inverts its data. Our scan-shift check shifted 2,824 cycles through every chain with no
+       wrong or unknown bit.
 
 Hand-off views
 --------------
 
 ``make final`` lays the block out to its final DEF and GDS, and ``make views`` writes the hand-off views from
 that layout into build/views/. ``make signoff`` rebuilds everything from a clean checkout, from both kits'
-synthesis to the GDS, runs the sign-off command and our own checks, and then writes the views.
+synthesis to the GDS, runs the sign-off command and our own checks, and then writes the views. ``make views``
+needs the trace comparison (``make trace-compare``) to be newer than the final layout and the sky130
+netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File in build/views/
-     - Notes
-   * - Layout
-     - ``nse.gds``
-     - Merged with the kit's cell and SRAM layouts
-   * - Abstract
-     - ``nse.lef``
-     - Pins, TopMetal1 supply pins, and obstructions over the whole block on Metal1 to Metal5 and TopMetal1
-   * - Timing
-     - ``nse_slow_1p08V_125C.lib``, ``nse_typ_1p20V_25C.lib``, ``nse_fast_1p32V_m40C.lib``
-     - Functional mode, one corner written a session, without input drivers
-   * - Netlist
-     - ``nse.v``, ``nse_synth.v``
-     - From the final layout with the scan chains, and the synthesized netlist
-   * - Parasitics
-     - ``nse_slow_1p08V_125C.spef`` and the other two corners
-     - The kit's extraction rules hold one nominal model; each corner's capacitance is scaled as sign-off
-       reads it, 1.12 times at the slow corner and 0.88 times at the fast one, and the timing models are
-       written from these files
-   * - Constraints
-     - ``sdc/nse_func_<corner>.sdc``, ``sdc/nse_shift_<corner>.sdc``
-     - Standalone, one file a mode and corner, port delays resolved to numbers
-   * - Technology wrapper
-     - ``tech_ihp.f``, ``tech_sky130.f`` and the files they list under ``rtl/tech/``
-     - The kit's memory, clock gate and synchronizer wrappers
-   * - sky130 reference
-     - ``sky130/nse.v``, ``sky130/trace_compare.log``
-     - The reference netlist, and its output trace compared with the final IHP netlist on the sustained
-       workload (``make trace-compare``, whose report the views copy)
+   * - File in build/views/
+     - Contents
+     - Built by
+     - Figures
+   * - ``nse.gds``
+     - Layout merged with the kit's cell and SRAM layouts, without metal fill
+     - ``make final``
+     - DRC and LVS clean in the run of ``e4ffac2``, with the memories as black boxes
+   * - ``nse.lef``
+     - Abstract with the pins and their antenna areas, the TopMetal1 supply pins, and obstructions over the
+       block on Metal1 to Metal5 and TopMetal1
+     - ``make views``
+     - Outline and pins held to the final DEF by ``make views-check``
+   * - ``nse.v``
+     - Netlist of the final layout, with the scan chains
+     - ``make views``
+     - Proved equal to ``nse_synth.v`` with ``scan_en`` and ``test_mode`` low, gate-level bench, LVS and scan
+       shift in the run of ``e4ffac2``
+   * - ``nse_synth.v``
+     - Synthesized netlist
+     - ``make synth``
+     - 43,810 cells, equal to the RTL with 135 of 25,142 compare points on random simulation only, and the
+       gate-level bench in the run of ``e4ffac2``
+   * - ``nse_slow_1p08V_125C.lib``, ``nse_typ_1p20V_25C.lib``, ``nse_fast_1p32V_m40C.lib``
+     - Timing models of the functional mode, one a corner, without input drivers
+     - ``make views``
+     - Held by ``make views-check`` to the block's own setup and hold within 5 ps and clock to output
+       within 50 ps. A chip's timing on a model is an estimate of its timing on ``nse.v``.
+   * - ``nse_slow_1p08V_125C.spef`` and the two other corners
+     - Parasitics of the final layout
+     - ``make views``
+     - The kit's nominal extraction, its capacitance scaled 1.12 times at the slow corner and 0.88 times at
+       the fast one, as sign-off reads it
+   * - ``sdc/nse_func_<corner>.sdc``, ``sdc/nse_shift_<corner>.sdc``
+     - Standalone constraints, one file a mode and corner
+     - ``make views``
+     - Port slacks held to the project's constraints within 1 ps at the slow corner by ``make views-check``
+   * - ``tech_ihp.f``, ``tech_sky130.f`` and the files they list under ``rtl/tech/``
+     - The kits' memory, clock gate and synchronizer wrappers
+     - ``make views``
+     -
+   * - ``sky130/nse.v``
+     - Synthesized sky130 reference netlist
+     - ``make synth-sky130``
+     - Setup slack +1.092 ns at 80 MHz in the run of ``e4ffac2``, an estimate because the SRAM paths rest
+       on typical-only memory views
+   * - ``sky130/trace_compare.log``, ``sky130/workload_sky130.log``, ``sky130/workload_ihp.log``
+     - Output traces of the sky130 and final IHP netlists on the sustained workload, and their comparison
+     - ``make trace-compare``
+     - 41,964 cycles identical in the run of ``e4ffac2``
+   * - ``model_sdc/``, ``logs/``
+     - The functional constraints without their input drivers, which the models are written from, and the
+       logs of the views and their checks
+     - ``make views``
+     -
 
-Each standalone constraint file is written from the project's constraints of its mode with the clock tree
-built, in a session with only its corner loaded. Its header names the reference register of each clock and
-that register's early and late clock arrival. An input delay holds the budget plus the reference's late
-arrival for setup and its early arrival for hold. An output delay holds the budget less the reference's
-early or late arrival and less the common clock path that the analysis credits between the port's register
-and the reference, so that every port keeps the slack it has under the project's constraints.
+The run of ``e4ffac2`` did not write the views. Those that ``make views`` writes come from the final DEF of
+that run, so the figures above hold for them, but the views' own checks have no run record yet.
 
-The timing models give setup and hold with the block's derates and clock-to-output without them, which a
-chip's analysis applies to the model's delay arcs.
-
-``make views`` ends with two checks of its own, which ``make views-check`` also runs alone. The first times
-the final layout at the slow corner once with the project's constraints and once with the standalone ones,
-for each mode, and fails when the worst slack through any port, setup or hold, differs by more than 1 ps.
-The second compares the abstract's size, pin names, sides, layers and extents with the final DEF, and each
-corner's timing model with the block's own setup, hold and clock-to-output at that corner, timed from the
-same constraints without input drivers. It allows 5 ps on setup and hold and 50 ps on clock-to-output, and
-fails on any arc that the block times and the model lacks. The model also gives arcs for the resets and
-for ``scan_in[1]`` against ``pclk``, which the constraints bound by a maximum delay or leave out, and these
-are listed but not compared. ``make test-views-sdc`` and ``make test-views-check`` show both checks failing
-on a port delay moved by 0.5 ns, on a pin moved to another edge, and on a setup arc raised by 10 ns.
+Each timing model is written in a session with only its corner loaded, from the project's functional
+constraints without their input drivers. It gives setup and hold with the block's derates and clock to output
+without them, which a chip's analysis applies to the model's delay arcs. ``make views-check`` also fails on
+any arc that the block times and the model lacks. The model gives arcs for the resets and for ``scan_in[1]``
+against ``pclk``, which the constraints bound by a maximum delay or leave out, and these are listed but not
+compared. ``make test-views-sdc`` and ``make test-views-check`` show both checks failing on a port delay moved
+by 0.5 ns, on a pin moved to another edge, and on a setup arc raised by 10 ns.

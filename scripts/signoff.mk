@@ -241,3 +241,18 @@ test-views-check:
 .PHONY: views-check-bad
 views-check-bad:
 	$(call views_check,$(VIEW_LOGS)/moved_pin.lef,$(VIEW_LOGS)/late_setup.lib=$(VIEW_LOGS)/port_timing_$(VIEW_CHECK_NAME).txt)
+
+# pin table
+# The integration notes include doc/pins.rst, which is written from the final DEF. After a
+# new layout, make doc-pins renews it.
+PIN_DEF ?= $(SIGNOFF_FINAL_DEF)
+PIN_TABLE ?= $(INTEGRATION)/pins.rst
+
+.PHONY: pin-table doc-pins
+pin-table:
+	@test -f $(PIN_DEF) || { echo "FAIL pin_table: $(PIN_DEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(PIN_TABLE))
+	python3 scripts/pin_table.py --def $(PIN_DEF) --output $(PIN_TABLE)
+
+doc-pins: pin-table
+	cp $(PIN_TABLE) doc/pins.rst
