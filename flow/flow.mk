@@ -156,4 +156,28 @@ placement-picture:
 placement-picture-doc: placement-picture
 	cp $(PLACEMENT_BUILD)/placement_units.png doc/placement_units.png
 
+# Worst setup slack by class of endpoint at the clock tree stage, on placement estimates, and
+# on the routed wires before the ECO, read as sign-off reads them.
+STAGE_SLACK_DIR ?= $(FLOW_BUILD)/stage_slack
+.PHONY: stage-slack route-detour
+stage-slack:
+	@mkdir -p $(STAGE_SLACK_DIR)
+	@for pair in 4_cts:placement 6_route:routed; do \
+	  stage=$${pair%%:*}; wires=$${pair##*:}; \
+	  test -f $(FLOW_BUILD)/$$stage.odb || { echo "FAIL stage_slack: $(FLOW_BUILD)/$$stage.odb is missing"; exit 1; }; \
+	  $(FLOW_ENV) $(ROUTED_ENV) FLOW_INPUT=$(FLOW_BUILD)/$$stage.odb STAGE_WIRES=$$wires STAGE_NAME=$$stage \
+	    STAGE_OUTPUT=$(STAGE_SLACK_DIR)/$$stage $(PNR) $(PNR_FLAGS) scripts/stage_slack.tcl \
+	    > $(STAGE_SLACK_DIR)/$$stage.log 2>&1 || { tail -20 $(STAGE_SLACK_DIR)/$$stage.log; exit 1; }; \
+	  cat $(STAGE_SLACK_DIR)/$$stage.txt; \
+	done
+
+# detours of the nets through the final global route's overfull edges
+route-detour:
+	@test -f $(FLOW_BUILD)/nse_final.def || { echo "FAIL route_detour: $(FLOW_BUILD)/nse_final.def is missing"; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/settings.tcl DETOUR_DEF=$(FLOW_BUILD)/nse_final.def \
+	  DETOUR_CONGESTION=$(FLOW_BUILD)/5_grt_congestion.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/route_detour.tcl > $(FLOW_BUILD)/route_detour.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/route_detour.log; exit 1; }
+	@grep -E "^(route_detour|  )" $(FLOW_BUILD)/route_detour.log
+
 FORCE:

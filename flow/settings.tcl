@@ -49,9 +49,13 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # macro bands, measured between macro edges
+# The gap between the macro columns is the only way north and south for wires of the
+# east column's channels, since the memories block Metal1 to Metal4 and Metal5 runs east
+# and west. At 40 um its vertical tracks were oversubscribed two to three times, and the
+# router's detours took the power update's nets to 300 to 600 fF (run column_gap).
 set macro_halo 10.0
 set macro_edge_space 20.0
-set column_gap 40.0
+set column_gap 160.0
 set channel_a 250.0
 set channel_b 280.0
 set back_to_back_gap 10.0
@@ -142,9 +146,10 @@ set tie_cells {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 set tie_separation 5.0
 
 # routing
-# Global routing leaves most of Metal2 and half of Metal3 to the detailed router, which
-# needs them to reach the pins.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing leaves half of Metal2 and a third of Metal3 to the detailed router, which
+# needs them to reach the pins. With the wider column gap the detailed router ends clean on
+# these, and the global routes then agree with it (run column_gap).
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set bottom_route_layer Metal1
 set top_route_layer Metal5
 set antenna_diode sg13g2_antennanp

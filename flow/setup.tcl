@@ -1,6 +1,11 @@
 # Design, libraries and constraints for every stage of nse
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A trial's settings, read over the committed ones.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  puts "trial settings $::env(FLOW_TRIAL)"
+  source $::env(FLOW_TRIAL)
+}
 
 # Stages up to placement time the slow corner. From the clock tree on, FLOW_CORNERS=all
 # loads every corner, so that the tree is judged and hold is repaired at each.

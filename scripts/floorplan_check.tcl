@@ -7,7 +7,9 @@ set target_aspect 1.5
 set aspect_tolerance 0.01
 set least_core_margin 20.0
 set least_keep_out 5.0
-set column_gap 40.0
+# The plan's 40 um gap was widened to 160 um, where the wires between the channels
+# pass without detours (run column_gap).
+set column_gap 160.0
 set column_gap_tolerance 1.0
 set channel_a 250.0
 set channel_b 280.0
