@@ -117,3 +117,31 @@ Second review
      - medium
      - Every test access waits for the clear to end.
      - ``test=resets,seed=9``
+
+Layout findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The power update's paths to its sums and to the power memories read +0.690 ns at the clock tree stage
+       and -1.054 ns on the routed wires, through weak drivers on 300 to 600 fF nets, so the routed ECO's
+       repair and the incremental route decided the block's margin.
+     - high
+     - The gap between the macro columns is 160 um. The class reads +0.186 ns at the tree and +0.405 ns
+       routed, and cores sized for 0% and 8% of placement growth pass sign-off too.
+     - run record "Column gap and the power update's setup class", ``make stage-slack``
+   * - L2
+     - Global route overflowed 2,179 gcell edges at the mouths of the 40 um gap (5,671 units), and its
+       timing read -1.9 ns where placement and detailed routing read positive.
+     - medium
+     - The same wider gap and the lower layer adjustments leave 68 units on 64 edges, and the global routes
+       read within 0.13 ns of the detailed routes.
+     - run record "Column gap and the power update's setup class", ``make route-detour``

@@ -344,55 +344,93 @@ behind a lockup latch, and no chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The core is sized from the placed cell area and the macros at a starting utilization of 53%, at 1.5:1 with the
-long side east-west. About 0.7 mm2 of cells and 1.35 mm2 of macros (nine of 784.5 x 191.3 um) give
-(0.7 + 1.35) / 0.53 = 3.87 mm2, or about 2,410 x 1,610 um. Each macro has all its signal pins on one long edge,
-and Metal1 to Metal4 are blocked over it. Pin edges face the logic channels, and non-pin edges face each
-other, the die edge, or logic that has no business with them.
+The floorplan script sizes the core from the synthesized netlist. It counts each flip-flop at the size of
+the scan flip-flop that replaces it, which gives 814,377 um2 of cells, and adds 3% for the buffers and ties
+that placement inserts, so 838,808 um2. The nine memories (784.48 x 191.34 um each) take 1,350,922 um2. At
+the 53% starting utilization the core needs (838,808 + 1,350,922) / 0.53 = 4,131,566 um2, and at 1.5:1,
+snapped to the 0.48 um site and the 3.78 um row, it is 2,489.28 x 1,659.42 um. The ring is a whole number of
+sites and rows of at least 20 um (20.16 and 22.68 um), so the die is 2,529.60 x 1,704.78 um, or 4,312,411 um2
+against the goal of at most 4,340,000 um2. Each memory has all its signal pins on one long edge, and Metal1
+to Metal4 are blocked over it. Pin edges face the logic channels, and the other edges face each other, the
+die edge, or logic that has no business with them.
+
+The eight power and covariance memories form two columns against the east side, 20 um from the core edge
+and 160 um apart. Their bands are placed from the north edge down, each position snapped to the rows, and the
+south region takes what is left. The figures below are those of the final layout's floorplan log (core
+coordinates from the die origin).
 
 .. list-table::
    :header-rows: 1
 
    * - Band, north to south
+     - y (um)
+     - Height (um)
      - Contents
-     - Macro pins
-   * - North band, east of the west column
+     - Memory pins
+   * - North band
+     - 1,470.42 to 1,661.76
+     - 191.34
      - power 0, power 1
      - south
-   * - Channel A, about 250 um
+   * - Channel A
+     - 1,219.50 to 1,470.42
+     - 250.92
      - power update, monitor, proposal FIFO, swap pins at its east end
      -
    * - Band 2
+     - 1,028.16 to 1,219.50
+     - 191.34
      - power 2, power 3
      - north
    * - Band 3, back to back with band 2
+     - 827.82 to 1,019.16
+     - 191.34
      - covariance 0, covariance 1
      - south
-   * - Channel B, about 280 um
-     - partial sums, snapshot, averager, export FIFO, export pins at its east end
+   * - Channel B
+     - 546.66 to 827.82
+     - 281.16
+     - partial sums, averager, export FIFO, export pins at its east end
      -
    * - Band 4
+     - 355.32 to 546.66
+     - 191.34
      - covariance 2, covariance 3
      - north
-   * - South region, about 315 um
-     - APB bridge and registers, memory control, APB and scan pins
+   * - South region
+     - 22.68 to 355.32
+     - 332.64
+     - partial sums, APB bridge, memory control, APB and scan pins
      -
 
-The eight power and covariance macros form two columns 40 um apart against the east side, 2 x 784.5 + 40 =
-1,609 um wide. That leaves a west column of about 800 um, where the tone table stands upright at the north end
-against the west edge with its pins east, and the input register, slicers and lanes fill the rest. FEQ pins
-take the west edge below the tone table, with the tone index at their north end. Products run east into
-channel B and powers north-east into channel A. The band heights add up to 4 x 191.3 + 250 + 280 + 315 =
-1,610 um.
+The west column runs from x 760.32 to 1,544.80 um and the east column from 1,704.96 to 2,489.44 um, so
+the gap between them is 160.16 um and the region west of the columns is 740 um wide. There the tone table
+stands upright at the north end against the west edge with its pins east, and the input register, slicers,
+lanes, registers and part of the monitor fill the rest. FEQ pins take the west edge below the tone table,
+with the tone index at their north end. Products run east into channel B and powers north-east into
+channel A.
+
+The gap is the only way north and south for wires between the east column's channels, because Metal5, the
+one layer free over a memory, runs east and west. The plan's 40 um gap was oversubscribed two to three
+times and the router's detours set the block's margin, so it was widened to 160 um (run record "Column gap
+and the power update's setup class"). A soft blockage keeps logic out of the gap beside the memories,
+while clock and repair buffers may still use it.
+
+.. figure:: placement_units.png
+   :width: 100%
+
+   Placed cells of the final layout by unit, drawn by ``make placement-picture-doc`` (scripts
+   placement_units.py and placement_picture.py) from build/flow/3_place.def. The power update of
+   memories 0, 2 and 3 sits in channel B, where the lanes' powers and its wide sums pull it, and reaches
+   its memories through the gap.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps north-south over the whole
-block as the supply pins, and Metal5 straps east-west over each macro that cross its Metal4 supply pins.
+block as the supply pins, and Metal5 straps east-west over each memory that cross its Metal4 supply pins.
 TopMetal2 is left to the chip.
 
-The clock pin sits on the south edge below the gap between the macro columns. A spine runs north in that gap,
-with branches along channel A, channel B and the south region. The farthest sinks, the tone table and the
-slicers in the west column, are about 2.7 mm of route from the pin and must be reached within 2.7 ns at the
-slow corner.
+The clock pin sits on the south edge below the gap between the memory columns. A spine runs north in that
+gap, with branches along channel A, channel B and the south region. The farthest sinks, the tone table and
+the slicers in the west column, must be reached within 2.7 ns at the slow corner.
 
 Budgets
 -------

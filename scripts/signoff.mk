@@ -15,14 +15,16 @@ layout-all:
 	$(MAKE) --no-print-directory floorplan grid place cts shift-hold grt route eco final
 
 # Each step runs even when one before it failed, and the target fails if any did. The
-# command's line holds no make call, so make -n only prints it.
+# command's line holds no make call, so make -n only prints it. A release run passes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FAILED := $(INTEGRATION)/signoff.failed
+SIGNOFF_FLAGS ?=
 
 signoff: layout-all
 	@mkdir -p $(INTEGRATION)
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory feed-points-current || touch $(SIGNOFF_FAILED)
-	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch $(SIGNOFF_FAILED)
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory views || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: FAILED"; exit 1; fi
@@ -256,3 +258,17 @@ pin-table:
 
 doc-pins: pin-table
 	cp $(PIN_TABLE) doc/pins.rst
+
+# The table must refuse a DEF whose feq_valid lies off every edge.
+.PHONY: test-pin-table
+test-pin-table:
+	@test -f $(PIN_DEF) || { echo "FAIL test-pin-table: $(PIN_DEF) is missing"; exit 1; }
+	@mkdir -p $(INTEGRATION)
+	@sed -f tests/cases/pin_table_off_edge.sed $(PIN_DEF) > $(INTEGRATION)/pin_off_edge.def
+	@! cmp -s $(PIN_DEF) $(INTEGRATION)/pin_off_edge.def || { echo "test-pin-table: the case changed nothing"; exit 1; }
+	@if python3 scripts/pin_table.py --def $(INTEGRATION)/pin_off_edge.def --output $(INTEGRATION)/pin_off_edge.rst \
+	  > $(INTEGRATION)/pin_off_edge.log 2>&1; then \
+	  echo "test-pin-table: the table took a pin off every edge"; exit 1; \
+	fi
+	@grep '^FAIL pin_table: pin feq_valid lies on no edge' $(INTEGRATION)/pin_off_edge.log
+	@echo "test-pin-table: the table refused the pin, as it must"
