@@ -13,6 +13,8 @@ SYNTH_UNITS = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_units.tcl
 # place and route
 PNR ?= laypnr
 PNR_FLAGS ?= -no_init -no_splash -exit -threads $(THREADS)
+# options of laypnr's own that the layout scripts ask for through tool_options
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
 # detailed routing and the routed ECO take more threads
 ROUTE_THREADS ?= 8
 PNR_ROUTE_FLAGS ?= -no_init -no_splash -exit -threads $(ROUTE_THREADS)
