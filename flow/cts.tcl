@@ -6,13 +6,47 @@ estimate_parasitics -placement
 
 # trees for clk and pclk from their pins
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  -sink_clustering_max_diameter $cts_cluster_diameter {*}[tool_options clock_tree_synthesis]
 detailed_placement
 
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# memory clocks
+# The tree starts most memories 0.1 to 0.25 ns ahead of the earliest register, and routing
+# spreads the registers by another 0.2 ns, which takes the skew over all sinks, memory clock
+# pins included, to the edge of its budget. A buffer ahead of such a pin, up to the given
+# count, brings it in line before timing and hold repair.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set earliest_register 1e9
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $macro_master} {
+    set earliest_register [expr {min($earliest_register, [clock_arrival $pin])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/$macro_clock_pin"]
+  set box [[$inst findITerm $macro_clock_pin] getBBox]
+  set location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+  set added 0
+  while {$added < $memory_clock_buffers && [clock_arrival $pin] < $earliest_register - $memory_clock_lead} {
+    set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pin -location $location \
+      -buffer_name memory_clock -net_name memory_clock]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%-22s clock at %.3f ns after %d buffers, earliest register %.3f ns" \
+    [$inst getName] [clock_arrival $pin] $added $earliest_register]
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_trees
 

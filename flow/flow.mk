@@ -14,7 +14,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard constraints/nse_*.sdc)
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SDC_FILES)
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(PNR_HOOKS) $(FLOW_SDC_FILES)
 FLOW_SHIFT_SDC ?= constraints/nse_shift.sdc
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)
 
@@ -82,7 +82,7 @@ $(FLOW_BUILD)/5_grt.odb $(FLOW_BUILD)/5_grt.def &: $(FLOW_BUILD)/5_grt.sum
 	@grep -E "^(worst slack|tns)" $(FLOW_BUILD)/5_grt.log
 
 $(FLOW_BUILD)/6_route.sum: $(FLOW_BUILD)/5_grt.odb FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(FLOW_COMMON) flow/route.tcl
+	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(FLOW_COMMON) flow/route.tcl flow/wires.tcl
 
 $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/6_route.def &: $(FLOW_BUILD)/6_route.sum
 	$(call flow_run,$(FLOW_BUILD)/6_route,flow/route.tcl,FLOW_INPUT=$(FLOW_BUILD)/5_grt.odb $(ROUTED_ENV),$(PNR_ROUTE_FLAGS))

@@ -17,6 +17,7 @@ check_antennas
 
 save_stage $::env(FLOW_OUTPUT)
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+source $flow_dir/wires.tcl
+read_routed_wires $::env(FLOW_OUTPUT)
 report_clock_trees
 report_stage_timing

@@ -122,7 +122,9 @@ set cts_max_skew 0.35
 set macro_clock_pin A_CLK
 set memory_clock_buffer sg13g2_buf_2
 set memory_clock_buffers 2
-set memory_clock_lead 0.05
+# Placement estimates give the memories 0.02 to 0.11 ns more lead on the registers than
+# the routed wires do, so a memory counts as early at the tree from 0.1 ns on.
+set memory_clock_lead 0.1
 
 # repair behind the tree
 # Memory inputs need hold slack in hand, 0.85 to 1.05 ns of hold at the slow corner.

@@ -61,11 +61,43 @@ proc read_constraints {} {
   set_timing_derate -late -cell_delay [expr {1.0 + $ocv_derate}]
   set_timing_derate -late -net_delay [expr {1.0 + $ocv_derate}]
 }
+# Options that the router takes beyond OpenROAD's own come from its hook file, where the
+# make include names one.
+proc tool_options {command} {
+  if {[llength [info procs ::hook_options]] == 0} {
+    return {}
+  }
+  return [::hook_options $command]
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set ::clock_tree_built [expr {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)}]
 read_constraints
 
 # wire estimates
+# The kit's estimates set the via resistances to a tenth of the technology's, which the
+# extraction would then take too. Both sets are kept, so that extract_routed_wires can
+# read the routed wires with the technology's values (run extraction_resistance).
+proc set_cut_resistances {values} {
+  dict for {name ohms} $values {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+}
+
+proc cut_resistances {} {
+  set values {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set values [$layer getName] [$layer getResistance]
+    }
+  }
+  return $values
+}
+set technology_cut_resistances [cut_resistances]
 source $wire_rc_script
+set estimate_cut_resistances [cut_resistances]
 
 # Stops the flow where a cell's supply pin is on no net.
 proc check_supplies {} {
@@ -82,9 +114,14 @@ proc check_supplies {} {
   }
 }
 
+# A stage's database keeps the technology's via resistances, which the next stage reads
+# as its own before the estimates change them.
 proc save_stage {name} {
+  global technology_cut_resistances estimate_cut_resistances
+  set_cut_resistances $technology_cut_resistances
   write_db $name.odb
   write_def $name.def
+  set_cut_resistances $estimate_cut_resistances
 }
 
 set timing_corners [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) eq "all" ? [dict keys $corner_libs] : {slow}}]
@@ -95,7 +132,7 @@ proc report_clock_trees {} {
   foreach corner $timing_corners {
     puts "clock latency at the $corner corner"
     if {[llength $timing_corners] > 1} {
-      report_clock_latency -corner $corner -include_internal_latency -digits 3
+      report_clock_latency -scenes $corner -include_internal_latency -digits 3
     } else {
       report_clock_latency -include_internal_latency -digits 3
     }
@@ -109,7 +146,7 @@ proc report_stage_timing {} {
   if {[llength $timing_corners] > 1} {
     foreach corner $timing_corners {
       puts "worst ends at the $corner corner"
-      report_checks -path_delay min_max -corner $corner -format end -digits 3
+      report_checks -path_delay min_max -scenes $corner -format end -digits 3
     }
   }
   report_worst_slack -max -digits 3

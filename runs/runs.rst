@@ -155,6 +155,30 @@ stands in the sign-off table below.
      -
      - 0
      - 2,288,589
+   * - column_gap, gap 160 um, adjustments 0.5, 0.35, 0.1
+     - routed ECO
+     - 0.411
+     - 0.000
+     - 0.135
+     - 64
+     - 0
+     - 2,270,102
+   * - memory_clocks_tree, buffers at the tree, gap 40 um
+     - routed ECO
+     - 0.240
+     - 0.000
+     - 0.123
+     -
+     - 0
+     -
+   * - extraction_resistance, vias at the technology's values, gap 160 um
+     - routed ECO
+     - 0.258
+     - 0.000
+     - 0.137
+     - 77
+     - 0
+     - 2,269,295
 
 Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
 record gives it:
@@ -212,3 +236,18 @@ record gives it:
      - 0.125
      - passed
      - 4,312,400
+   * - column_gap, gap 160 um, adjustments 0.5, 0.35, 0.1
+     - 0.467
+     - 0.103
+     - passed
+     - 4,312,411
+   * - memory_clocks_tree, buffers at the tree, gap 40 um
+     - 0.262
+     - 0.120
+     - passed
+     -
+   * - extraction_resistance, gap 160 um, buffers at the tree
+     - 0.349
+     - 0.098
+     - passed
+     - 4,312,411

@@ -5,13 +5,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.t
 source $flow_dir/wires.tcl
 
 if {$::env(STAGE_WIRES) eq "routed"} {
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
-  set spef $::env(STAGE_OUTPUT)_wires.spef
-  write_spef $spef
-  foreach corner $timing_corners {
-    write_scaled_spef $spef $::env(STAGE_OUTPUT)_wires_$corner.spef [dict get $routed_wire_scale $corner]
-    read_spef -corner $corner $::env(STAGE_OUTPUT)_wires_$corner.spef
-  }
+  read_routed_wires $::env(STAGE_OUTPUT)
 } elseif {$::env(STAGE_WIRES) eq "placement"} {
   set_routing_layers -signal $signal_layers
   estimate_parasitics -placement
