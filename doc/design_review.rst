@@ -145,3 +145,17 @@ Layout findings
      - The same wider gap and the lower layer adjustments leave 68 units on 64 edges, and the global routes
        read within 0.13 ns of the detailed routes.
      - run record "Column gap and the power update's setup class", ``make route-detour``
+   * - L3
+     - The clock tree met the 0.6 ns skew on routed wires only through seven buffers that the routed ECO put
+       ahead of five memory clock pins; without them the skew was 0.561 to 0.670 ns at slow, and timing and
+       hold repair behind the tree never saw the balance.
+     - medium
+     - The tree stage puts the memory clock buffers in right after the tree, from a 0.1 ns lead on the
+       earliest register, ahead of timing and hold repair. Skew at slow is 0.288 ns with the memory pins.
+     - run record "Memory clocks balanced at the clock tree", ``make clock-tree``
+   * - L4
+     - The kit's wire estimates set every via to 2 ohm in the database, and the routed ECO's extraction
+       took that, so it read long nets with a fifth to a half of sign-off's resistance.
+     - medium
+     - The stages keep the technology's via resistances for the extraction.
+     - run record "Via resistance in the routed extraction"

@@ -7,10 +7,10 @@ function, floorplan and budgets are derived in the "Noise spectrum estimator spe
 and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
 place, feed, clock, time and test the block from the files that ``make views`` writes.
 
-The figures of the layout come from the whole sign-off of commit ``e4ffac2`` from a clean checkout (run
-record "Whole sign-off from a clean checkout", section "Commit e4ffac2"). Each section keeps them in one table
-whose title names that run, and the pin tables are generated from that run's final DEF, so that all of them
-can be renewed together after a new layout.
+The figures of the layout are those of the release run, the whole sign-off from a clean checkout in run
+record "Release 1.0 sign-off". Each section keeps them in one table whose title names that run, and the pin
+tables are generated from that run's final DEF, so that all of them can be renewed together after a new
+layout.
 
 Outline
 -------
@@ -22,7 +22,7 @@ with 3% added for the cells that placement adds, and the nine memories at a star
 east side, and the tone table stands upright at the north end of the west column (specification, section
 "Floorplan").
 
-.. list-table:: Outline, run "Whole sign-off from a clean checkout", commit e4ffac2
+.. list-table:: Outline, run record "Release 1.0 sign-off"
    :header-rows: 1
 
    * - Figure
@@ -41,8 +41,8 @@ Every signal pin sits on the die edge, on Metal3 on the west and east edges and 
 The north edge has no signal pins. The layout's pin script places the interfaces from the macros' places:
 the FEQ input on the west edge below the tone table with the tone index at its north end, the proposals and
 the export at the east ends of channels A and B, ``clk`` below the gap between the memory columns, and each
-pair ``scan_in[n]`` and ``scan_out[n]`` below its eighth of the core's width. The router's pin placer spreads
-the APB, reset and test pins over the rest of the south edge, so their order is mixed and can change between
+pair ``scan_in[n]`` and ``scan_out[n]`` below its eighth of the core's width. The router's pin placer puts
+the APB, reset and test pins on the rest of the south edge, so their order is mixed and can change between
 layouts. ``apb_paddr[1:0]`` are not used inside the block, because the interface ignores address bits 1 and
 0, and the placer puts them wherever it finds room.
 
@@ -73,18 +73,17 @@ TopMetal2, and checks the density rules after fill. The memories are black boxes
 ``nse.gds`` holds them as the kit's layouts.
 
 Our extraction saw no fill. Fill raises the capacitance of the wires, and the block's setup slack at the slow
-corner is only +0.119 ns in the same run, so the chip should time the block again on an extraction with
-fill.
+corner is +0.349 ns in run record "Release 1.0 sign-off", so the chip should time the block again on an
+extraction with fill.
 
 Power
 -----
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Inside, Metal1 rails run along the cell
 rows and Metal5 straps cross the memories' Metal4 supply pins. Above them, TopMetal1 straps of VDD and VSS
-alternate north-south over the whole height of the block, and the table "Supply pins" above gives every
-strap, shorter ones included. Their width and pitch are set by ``top_strap_width`` and ``top_strap_pitch`` in
-the flow settings. All TopMetal1 straps are pins, and nothing else connects the
-block to the chip's grid.
+alternate north-south over the whole height of the block, 33 of each net, and the table "Supply pins" above
+gives them. Their width and pitch are set by ``top_strap_width`` and ``top_strap_pitch`` in the flow
+settings. All TopMetal1 straps are pins, and nothing else connects the block to the chip's grid.
 
 The chip feeds the block from TopMetal2 straps that run east-west across it, with a via array (TopVia2)
 wherever a chip strap crosses a TopMetal1 strap of its own net. We assume a chip grid with one VDD and one
@@ -107,29 +106,29 @@ specification's section "Budgets"). The chip's grid and package drop adds to the
 shared between the two levels. The block is flat and keeps no share for levels inside it. It used the share
 below, and the chip may take the rest, from its bumps to the feed points.
 
-.. list-table:: Power and static IR drop, run "Whole sign-off from a clean checkout", commit e4ffac2
+.. list-table:: Power and static IR drop, run record "Release 1.0 sign-off"
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - Feed points
-     - 369
-     - 369
+     - 363
+     - 363
    * - Worst drop in the block
-     - 0.46 mV (0.038%)
-     - 0.68 mV (0.057%)
+     - 0.75 mV (0.063%)
+     - 0.59 mV (0.049%)
    * - Share of the 36 mV budget
-     - 1.3%
-     - 1.9%
+     - 2.1%
+     - 1.6%
    * - Left to the chip
-     - 35.5 mV
-     - 35.3 mV
+     - 35.2 mV
+     - 35.4 mV
    * - Worst point
-     - ``_65104_`` (a22oi_1) at (1704.00, 328.44) um
-     - ``_61867_`` (and3_1) at (1696.75, 1292.53) um
+     - ``clkbuf_4_2__f_clk`` (buf_16) at (744.24, 420.09) um
+     - ``clkbuf_2_1_0_clk`` (buf_16) at (1570.80, 1110.93) um
    * - Power of the block, typical corner, sustained workload
-     - 42.3 mW, of which 11.4 mW in the memories
+     - 41.8 mW, of which 11.4 mW in the memories
      -
 
 The power comes from activity without cell delays, so glitch power is left out. The figures stop at the
@@ -153,7 +152,7 @@ balances its tree on the insertion that the timing models give (their clock tree
 without the 5% derates. Sign-off measures the mean clock arrival at the port registers, from which every port
 budget counts, and their skew about that mean.
 
-.. list-table:: Clock tree, run "Whole sign-off from a clean checkout", commit e4ffac2
+.. list-table:: Clock tree, run record "Release 1.0 sign-off"
    :header-rows: 1
 
    * - Figure
@@ -162,34 +161,34 @@ budget counts, and their skew about that mean.
      - Fast
      - Budget
    * - ``clk`` insertion, latest sink
-     - 2.476 ns
-     - 1.563 ns
-     - 1.048 ns
+     - 1.817 ns
+     - 1.177 ns
+     - 0.831 ns
      - 2.7 ns
    * - ``clk`` earliest sink (a memory clock pin)
-     - 2.056 ns
-     - 1.280 ns
-     - 0.845 ns
+     - 1.529 ns
+     - 0.994 ns
+     - 0.686 ns
      -
    * - ``clk`` skew, memories included
-     - 0.420 ns
-     - 0.283 ns
-     - 0.204 ns
+     - 0.288 ns
+     - 0.184 ns
+     - 0.145 ns
      - 0.6 ns
    * - ``clk`` mean arrival at the 1,246 port registers
-     - 2.246 ns
-     - 1.410 ns
-     - 0.935 ns
+     - 1.695 ns
+     - 1.102 ns
+     - 0.755 ns
      -
    * - ``clk`` port registers, largest offset from the mean
-     - 0.183 ns
-     - 0.135 ns
-     - 0.107 ns
+     - 0.087 ns
+     - 0.057 ns
+     - 0.037 ns
      -
    * - ``pclk`` mean arrival at the 79 port registers
-     - 0.576 ns
-     - 0.365 ns
-     - 0.248 ns
+     - 0.544 ns
+     - 0.355 ns
+     - 0.249 ns
      -
 
 ``pclk`` (50 MHz) is asynchronous to ``clk`` and only clocks the APB bridge. It needs no balancing against
@@ -249,7 +248,7 @@ maximum input delay holds the budget plus the reference's late arrival, and a mi
 A maximum output delay holds the budget less the reference's early arrival, and a minimum one the late
 arrival taken from 0 ns, and both also lose the common clock path that the analysis credits between the
 port's register and the reference. At the slow corner, for example, an FEQ
-input's delay for setup is the 3.9 ns budget plus the late arrival of a register near the mean of 2.246 ns,
+input's delay for setup is the 3.9 ns budget plus the late arrival of a register near the mean of 1.695 ns,
 with its 5% derate. ``make views-check`` times the final layout with both sets of constraints and fails
 when the worst slack of any port, setup or hold, differs by more than 1 ps.
 
@@ -302,7 +301,7 @@ launched. No test protocol or scan DEF is delivered, and an ATPG tool traces the
 timed. The memories' BIST inputs are tied inactive, and the memories are tested through the APB memory
 window.
 
-.. list-table:: Scan chains, run "Whole sign-off from a clean checkout", commit e4ffac2
+.. list-table:: Scan chains, run record "Release 1.0 sign-off"
    :header-rows: 1
 
    * - Chains
@@ -328,7 +327,7 @@ synthesis to the GDS, runs the sign-off command and our own checks, and then wri
 needs the trace comparison (``make trace-compare``) to be newer than the final layout and the sky130
 netlist.
 
-.. list-table::
+.. list-table:: Hand-off views, run record "Release 1.0 sign-off"
    :header-rows: 1
 
    * - File in build/views/
@@ -338,7 +337,7 @@ netlist.
    * - ``nse.gds``
      - Layout merged with the kit's cell and SRAM layouts, without metal fill
      - ``make final``
-     - DRC and LVS clean in the run of ``e4ffac2``, with the memories as black boxes
+     - DRC and LVS clean in the release run, with the memories as black boxes
    * - ``nse.lef``
      - Abstract with the pins and their antenna areas, the TopMetal1 supply pins, and obstructions over the
        block on Metal1 to Metal5 and TopMetal1
@@ -348,12 +347,12 @@ netlist.
      - Netlist of the final layout, with the scan chains
      - ``make views``
      - Proved equal to ``nse_synth.v`` with ``scan_en`` and ``test_mode`` low, gate-level bench, LVS and scan
-       shift in the run of ``e4ffac2``
+       shift in the release run
    * - ``nse_synth.v``
      - Synthesized netlist
      - ``make synth``
      - 43,810 cells, equal to the RTL with 135 of 25,142 compare points on random simulation only, and the
-       gate-level bench in the run of ``e4ffac2``
+       gate-level bench in the release run
    * - ``nse_slow_1p08V_125C.lib``, ``nse_typ_1p20V_25C.lib``, ``nse_fast_1p32V_m40C.lib``
      - Timing models of the functional mode, one a corner, without input drivers
      - ``make views``
@@ -375,20 +374,24 @@ netlist.
    * - ``sky130/nse.v``
      - Synthesized sky130 reference netlist
      - ``make synth-sky130``
-     - Setup slack +1.092 ns at 80 MHz in the run of ``e4ffac2``, an estimate because the SRAM paths rest
+     - Setup slack +1.092 ns at 80 MHz in the release run, an estimate because the SRAM paths rest
        on typical-only memory views
    * - ``sky130/trace_compare.log``, ``sky130/workload_sky130.log``, ``sky130/workload_ihp.log``
      - Output traces of the sky130 and final IHP netlists on the sustained workload, and their comparison
      - ``make trace-compare``
-     - 41,964 cycles identical in the run of ``e4ffac2``
+     - 41,964 cycles identical in the release run
    * - ``model_sdc/``, ``logs/``
      - The functional constraints without their input drivers, which the models are written from, and the
        logs of the views and their checks
      - ``make views``
      -
 
-The run of ``e4ffac2`` did not write the views. Those that ``make views`` writes come from the final DEF of
-that run, so the figures above hold for them, but the views' own checks have no run record yet.
+The release run (run record "Release 1.0 sign-off") wrote the views from its final DEF and passed both of
+their checks. At the slow corner the standalone constraints gave all 887 port slacks of the functional mode
+and all 888 of the shift mode within 0.051 ps of the project's constraints. The abstract held the outline
+(2,529.6 x 1,704.78 um) and all 451 pins of the final DEF, with obstructions on Metal1 to Metal5 and
+TopMetal1. The three timing models matched the block's setup and hold to within 0.05 ps, and clock to output
+to within 25.5 ps (``apb_prdata[10]`` at the slow corner).
 
 Each timing model is written in a session with only its corner loaded, from the project's functional
 constraints without their input drivers. It gives setup and hold with the block's derates and clock to output

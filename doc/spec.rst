@@ -429,8 +429,9 @@ block as the supply pins, and Metal5 straps east-west over each memory that cros
 TopMetal2 is left to the chip.
 
 The clock pin sits on the south edge below the gap between the memory columns. A spine runs north in that
-gap, with branches along channel A, channel B and the south region. The farthest sinks, the tone table and
-the slicers in the west column, must be reached within 2.7 ns at the slow corner.
+gap, with branches along channel A, channel B and the south region. Every sink must be reached within 2.7 ns
+at the slow corner. In the release run the latest, a register of the power update, is reached at 1.817 ns
+(run record "Release 1.0 sign-off").
 
 Budgets
 -------
@@ -486,8 +487,8 @@ monitor, APB and control 10,000. The input stage's 1,200 come on top, so the uni
 count comes near the estimate. The trial synthesis at three lanes gave 43,602 to 43,819 cells, as the
 synthesis report counts them with the nine memories (run records "Lane trial" and "Three lanes"). The locked
 planned size is therefore 44,000 synthesized cells, which replaces the estimate. The sign-off command allows
-1.5 times the plan, so the synthesized netlist may hold 66,000 cells without buffers and ties. In the whole
-sign-off of commit ``e4ffac2`` it holds 43,810 cells, 41,443 of them without buffers and ties. The kit has no
+1.5 times the plan, so the synthesized netlist may hold 66,000 cells without buffers and ties. In the release
+run (run record "Release 1.0 sign-off") it holds 43,810 cells, 41,443 of them without buffers and ties. The kit has no
 full-adder cell, so adders cost four to five cells a bit. LANES is set within 3 to 6 to the value whose placed
 count comes nearest 31,000, and the counts are kept in the run records.
 
@@ -495,7 +496,7 @@ The outline follows from the size. The synthesized cells take 814,377 um2 when e
 the size of the scan flip-flop that replaces it, and the nine memories take 1,350,922 um2. At the 53% start
 they need a core of 4.09 mm2, about 2,476 x 1,650 um at 1.5:1, and with a 20 um ring a die of about 2,516 x
 1,690 um (4,252,000 um2). The locked limits hold the die to at most 4,340,000 um2, which keeps one point of
-utilization in hand (4,332,000 um2 at 52%). In the whole sign-off of commit ``e4ffac2`` from a clean checkout
+utilization in hand (4,332,000 um2 at 52%). In the release run from a clean checkout
 the die is 2,529.60 x 1,704.78 um, or 4,312,411 um2. Its core is sized for 3% more cells than synthesis gives,
 because placement adds buffers and ties (run record "Core sized for part of the placement growth").
 
