@@ -251,3 +251,8 @@ record gives it:
      - 0.098
      - passed
      - 4,312,411
+   * - release_1_0, commit 3a5554d, release bars
+     - 0.349
+     - 0.098
+     - passed
+     - 4,312,411
