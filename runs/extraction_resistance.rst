@@ -8,8 +8,8 @@ every net above 200 ohm of the layout of run column_gap, sign-off's resistance w
 difference lies in the vias: the kit's wire estimates (its setRC.tcl) set every via layer's resistance to
 2 ohm, a tenth of the technology LEF's 20 ohm, in the database, and the extraction then took those values.
 Every stage's database was saved so, and the ECO read the routed wires with them. Sign-off extracts a
-database read from the DEF, where the vias keep the LEF's values. The extraction handed straight to the
-timer (the ECO's ``-for_timing``) made no difference, since the ECO reads its SPEF file back.
+database read from the DEF, where the vias keep the LEF's values. Handing the extraction straight to the
+timer, as the ECO had, made no difference, since the ECO reads its SPEF file back.
 
 .. code-block:: text
 
