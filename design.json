@@ -14,6 +14,7 @@
     "rtl/nse_memctl.sv",
     "rtl/nse_monitor.sv",
     "rtl/nse_power.sv",
+    "rtl/nse_power_port.sv",
     "rtl/nse_regs.sv",
     "rtl/nse_reset_sync.sv",
     "rtl/nse_slicer.sv",
