@@ -240,3 +240,158 @@ test-trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace
 	@grep -E '^(cycle|FAIL)' $(TRACE_DIR)/flipped.out
 	@grep -q '^FAIL trace_compare: 1 of [0-9]* cycles differ' $(TRACE_DIR)/flipped.out
 	@echo "test-trace-compare: the comparison failed the flipped bit, as it must"
+
+# Runs outside CI that hold the RTL to release 1.0, whose commit is RELEASE_BASE.
+RELEASE_BASE ?= 3a5554d
+
+# $(1) design folder holding design.json, $(2) package in its place, $(3) list written
+define design_list
+	@python3 -c 'import json, sys; root, package = sys.argv[1:3]; \
+	  files = json.load(open(root + "/design.json"))["files"]; \
+	  print("\n".join(package if name == "rtl/nse_pkg.sv" else root + "/" + name for name in files))' \
+	  $(1) $(2) > $(3)
+endef
+
+# six lanes, outside CI
+# A steady vector stream with test accesses to every power memory, on a copy of the package
+# with LANES = 6. LANES_SIX_COMMIT runs that commit's RTL instead of the working tree's.
+LANES_SIX_DIR := $(BUILD)/lanes6
+LANES_SIX_COMMIT ?=
+LANES_SIX_LIMIT ?= 600
+
+.PHONY: lanes-six test-lanes-six lanes-six-case
+
+# $(1) run name, $(2) design folder
+define lanes_six
+	@rm -rf $(LANES_SIX_DIR)/$(1)
+	@mkdir -p $(LANES_SIX_DIR)/$(1)
+	@test -f $(2)/design.json || { echo "FAIL lanes_six: no design in $(2)"; exit 1; }
+	@sed -E 's/^( *parameter int LANES = )[0-9]+;/\16;/' $(2)/rtl/nse_pkg.sv > $(LANES_SIX_DIR)/$(1)/nse_pkg.sv
+	@grep -q '^ *parameter int LANES = 6;' $(LANES_SIX_DIR)/$(1)/nse_pkg.sv \
+	  || { echo "FAIL lanes_six: no LANES parameter in $(2)/rtl/nse_pkg.sv"; exit 1; }
+	$(call design_list,$(2),$(LANES_SIX_DIR)/$(1)/nse_pkg.sv,$(LANES_SIX_DIR)/$(1)/files.f)
+	@echo "Six lanes on $(if $(filter .,$(2)),the working tree,$(2))"
+	@timeout $(LANES_SIX_LIMIT) $(SIM_CHECK) lanes_six_tb +seed=$(SIM_SEED) tb/nse_model_pkg.sv scripts/lanes_six_tb.sv \
+	  -f $(LANES_SIX_DIR)/$(1)/files.f $(IHP_MODELS) > $(LANES_SIX_DIR)/$(1)/sim.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(lanes_six|PASS|FAIL)' $(LANES_SIX_DIR)/$(1)/sim.log || true; \
+	grep -E -A1 '^ERROR' $(LANES_SIX_DIR)/$(1)/sim.log | head -20 || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS lanes_six' $(LANES_SIX_DIR)/$(1)/sim.log; then \
+	  grep -q '^FAIL lanes_six' $(LANES_SIX_DIR)/$(1)/sim.log || echo "FAIL lanes_six: the simulation ended with status $$status"; \
+	  exit 1; \
+	fi
+endef
+
+# the commit's RTL and design list, unpacked for a run
+$(LANES_SIX_DIR)/commit_%/design.json:
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $* rtl design.json | tar -x -C $(@D)
+
+lanes-six: $(KIT_IHP)/kit.mk $(if $(LANES_SIX_COMMIT),$(LANES_SIX_DIR)/commit_$(LANES_SIX_COMMIT)/design.json)
+	$(call lanes_six,$(if $(LANES_SIX_COMMIT),run_$(LANES_SIX_COMMIT),working),$(if $(LANES_SIX_COMMIT),$(LANES_SIX_DIR)/commit_$(LANES_SIX_COMMIT),.))
+
+# The run must fail on release 1.0 edited to the six-lane faults R10 and R11 of the release
+# 1.1 review: the write-back taking the address of the next vector, and a memory kept busy
+# for six edges, which starves test access.
+LANES_SIX_CASES := lanes_six_busy_window lanes_six_next_address
+LANES_SIX_EXPECT_lanes_six_busy_window := ^FAIL cycle [0-9]+: write of 090 .* still open after
+LANES_SIX_EXPECT_lanes_six_next_address := ^FAIL cycle [0-9]+: (test read during|read back after) the stream: tone
+
+test-lanes-six: $(KIT_IHP)/kit.mk
+	@for case in $(LANES_SIX_CASES); do \
+	  if $(MAKE) --no-print-directory lanes-six-case LANES_SIX_CASE=$$case > $(LANES_SIX_DIR)/$$case.out 2>&1; then \
+	    cat $(LANES_SIX_DIR)/$$case.out; echo "test-lanes-six: the run passed $$case"; exit 1; \
+	  fi; \
+	done
+	@grep -E '^(FAIL|lanes_six: power memory 0)' $(LANES_SIX_DIR)/lanes_six_busy_window.out | head -4
+	@grep -Eq '$(LANES_SIX_EXPECT_lanes_six_busy_window)' $(LANES_SIX_DIR)/lanes_six_busy_window.out
+	@grep -E '^FAIL' $(LANES_SIX_DIR)/lanes_six_next_address.out | head -4
+	@grep -Eq '$(LANES_SIX_EXPECT_lanes_six_next_address)' $(LANES_SIX_DIR)/lanes_six_next_address.out
+	@echo "test-lanes-six: the run failed both edited releases, as it must"
+
+# the edit goes to an unpacked copy of release 1.0, never to rtl/
+lanes-six-case:
+	@rm -rf $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design
+	@mkdir -p $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design
+	@git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design
+	@sed -f tests/cases/$(LANES_SIX_CASE).sed $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/rtl/nse_power.sv \
+	  > $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/nse_power.sv
+	@! cmp -s $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/nse_power.sv $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/rtl/nse_power.sv \
+	  || { echo "FAIL lanes_six: tests/cases/$(LANES_SIX_CASE).sed changed nothing"; exit 1; }
+	@mv $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/nse_power.sv $(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design/rtl/nse_power.sv
+	$(call lanes_six,$(LANES_SIX_CASE),$(LANES_SIX_DIR)/$(LANES_SIX_CASE)_design)
+
+# release 1.0 against the working tree on the sustained workload, outside CI
+# Both run the bench's workload at the package's LANES under the trace top, with
+# swap_ready held high as that run does. R12_COMMIT compares that commit's RTL
+# instead of the working tree's.
+R12_DIR := $(BUILD)/r12
+R12_COMMIT ?=
+R12_LEAST_CYCLES ?= 10000
+R12_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(BENCH_FILES)
+R12_TRACE := $(R12_DIR)/$(if $(R12_COMMIT),commit_$(R12_COMMIT),working).trace
+
+.PHONY: r12-compare test-r12-compare
+
+# $(1) run name, $(2) design folder
+define r12_trace
+	$(call design_list,$(2),$(2)/rtl/nse_pkg.sv,$(R12_DIR)/$(1).f)
+	@echo "Workload on $(if $(filter .,$(2)),the working tree,$(2))"
+	@timeout $(CHECK_TIMEOUT) $(SIM_CHECK) trace_tb +trace=$(R12_DIR)/$(1).trace $(R12_RUN) -f $(R12_DIR)/$(1).f $(IHP_MODELS) \
+	  > $(R12_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(FIGURE cycles|BENCH)' $(R12_DIR)/$(1).log || true; \
+	grep -E -A1 '^ERROR' $(R12_DIR)/$(1).log | head -20 || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(R12_DIR)/$(1).log; then \
+	  rm -f $(R12_DIR)/$(1).trace; echo "FAIL r12_compare: the $(1) run ended with status $$status"; exit 1; \
+	fi
+endef
+
+# $(1) folder, $(2) commit
+define r12_unpack
+	@rm -rf $(R12_DIR)/$(1)
+	@mkdir -p $(R12_DIR)/$(1)
+	git archive $(2) rtl design.json | tar -x -C $(R12_DIR)/$(1)
+endef
+
+$(R12_DIR)/rel10.trace: $(KIT_IHP)/kit.mk FORCE
+	@rm -f $@
+	$(call r12_unpack,rel10,$(RELEASE_BASE))
+	$(call r12_trace,rel10,$(R12_DIR)/rel10)
+
+$(R12_DIR)/working.trace: $(KIT_IHP)/kit.mk FORCE
+	@mkdir -p $(R12_DIR)
+	@rm -f $@
+	$(call r12_trace,working,.)
+
+$(R12_DIR)/commit_%.trace: $(KIT_IHP)/kit.mk FORCE
+	@rm -f $@
+	$(call r12_unpack,commit_$*,$*)
+	$(call r12_trace,commit_$*,$(R12_DIR)/commit_$*)
+
+r12-compare: $(R12_DIR)/rel10.trace $(R12_TRACE)
+	@python3 scripts/r12_compare.py $^ $(R12_LEAST_CYCLES) | tee $(R12_DIR)/compare.log
+
+# The comparison must fail on a proposal edited by hand, a cut line and an empty trace.
+R12_CASES := r12_proposal_edit.awk r12_cut_line.sed
+
+test-r12-compare: $(R12_DIR)/rel10.trace $(R12_TRACE)
+	@for case in $(R12_CASES); do \
+	  case $$case in \
+	    *.awk) awk -f tests/cases/$$case $(R12_TRACE) > $(R12_DIR)/$$case.trace ;; \
+	    *) sed -f tests/cases/$$case $(R12_TRACE) > $(R12_DIR)/$$case.trace ;; \
+	  esac; \
+	  ! cmp -s $(R12_TRACE) $(R12_DIR)/$$case.trace || { echo "test-r12-compare: $$case changed nothing"; exit 1; }; \
+	done
+	@: > $(R12_DIR)/empty.trace
+	@for trace in $(addsuffix .trace,$(R12_CASES)) empty.trace; do \
+	  if python3 scripts/r12_compare.py $(R12_DIR)/rel10.trace $(R12_DIR)/$$trace $(R12_LEAST_CYCLES) \
+	    > $(R12_DIR)/$$trace.out; then \
+	    cat $(R12_DIR)/$$trace.out; echo "test-r12-compare: the comparison passed $$trace"; exit 1; \
+	  fi; \
+	  grep -E '^(proposal|FAIL)' $(R12_DIR)/$$trace.out; \
+	done
+	@grep -q '^FAIL r12_compare: 1 proposals differ' $(R12_DIR)/r12_proposal_edit.awk.trace.out
+	@grep -q '^FAIL r12_compare: .* line [0-9]* is not parsed' $(R12_DIR)/r12_cut_line.sed.trace.out
+	@grep -q '^FAIL r12_compare: .* is empty' $(R12_DIR)/empty.trace.out
+	@echo "test-r12-compare: the comparison failed the edited, cut and empty traces, as it must"
