@@ -43,7 +43,8 @@ Findings on the plan
      - high
      - Power memory m is read at P_m - 1 and written at P_m + 2. Tone and sizes travel in pipeline
        registers. An assertion guards the 3-cycle window.
-     - ``test=workload,seed=1``, and the assertion in ``nse_power`` in every run
+     - ``test=workload,seed=1``, and in every run the assertion ``read_after_write_back`` in
+       ``nse_power_port`` (``no_overlap`` in ``nse_power`` up to release 1.0)
    * - R5
      - An APB reset during a held request let the late acknowledge of the old request complete a new write
        without error.
@@ -159,3 +160,45 @@ Layout findings
      - medium
      - The stages keep the technology's via resistances for the extraction.
      - run record "Via resistance in the routed extraction"
+
+Release 1.1 review
+------------------
+
+Release 1.1 shares the power update and the monitor over the slot. Its plan was reviewed in the same way, with
+cases worked through at three to six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - One bank of the tone's side information served a vector's steps from R to R + 8. At six lanes (slot 6,
+       R = 8), with vector A accepted at edge 0 and B at 6, power memory 1 wrote A's word 100 at edge 14
+       while power memory 0 read B's word 101, so one of the two vectors used the other's address, sizes and
+       hold flag. At five lanes the clash is at edge 17. The write-after-read assertion did not see it.
+     - high
+     - Two banks, loaded by alternate vectors and chosen by a parity bit that travels with the vector. Each
+       power port's write register holds its own word address and half.
+     - ``make lanes-six``, and the assertion ``write_to_word_read`` in ``nse_power_port`` in every bench run
+   * - R11
+     - A power memory kept busy for six edges a vector (R + m to R + m + 5) touched the next vector's window
+       at a 6-cycle slot, so with ``feq_valid`` held high the idle flag never rose and a test read or write
+       of a power memory never completed.
+     - high
+     - The idle flag is cleared only at the read and write edges (R + m and R + m + 5). A test access to the
+       word in flight waits for its write-back, so a test write still comes last.
+     - ``test=collisions,seed=7`` at three lanes, ``make lanes-six`` at six
+   * - R12
+     - The plan said proposals arrive one or two cycles earlier than in release 1.0. Lines 6 and 7 are judged
+       a cycle later at three lanes, and under a full FIFO a proposal pushed two cycles earlier can be
+       dropped where release 1.0 kept it.
+     - low
+     - Proposals move by up to two cycles earlier or one later. On the sustained workload the export words
+       must equal release 1.0's cycle for cycle, and the proposals and register reads with ``swap_ready``
+       high must equal release 1.0's as lists.
+     - ``make r12-compare``, run record "Area recovery"

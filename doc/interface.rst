@@ -156,11 +156,23 @@ update. Let P be the updated power code and D_b and A_b the two thresholds of si
 line proposes one bit less if P > D_b, else one bit more if b < 15 and P < A_b, else nothing. Codes compare
 as unsigned numbers. A line with b = 0 is unloaded: its power is not updated and it never proposes.
 
-The proposals of one vector enter the proposal FIFO one a cycle in ascending line order. A proposal that
-meets a full FIFO (16 entries) is dropped and counted in SWAP_DROPS. At LANES = 6 a slot is 6 cycles, so a
-vector's proposals still waiting when the next vector's arrive are dropped and counted too. At LANES = 3 to
-5 a slot is 8 cycles or more and this cannot happen. Proposals that do leave the FIFO are in order, so the
-proposals seen at the port are the model's list with the counted drops taken out.
+Lines are judged in pairs as their powers are updated. If the vector is accepted at edge 0, lines 2m and
+2m + 1 are judged at edge R + m + 4, where R = 13 at the built LANES = 3 (the specification's section "Pipeline"
+gives R for each LANES). The proposals of one vector enter the proposal FIFO one a cycle in ascending line
+order, line l's at edge R + floor(l / 2) + 5 at the earliest. A proposal that enters an empty FIFO is shown on
+``swap_data`` with ``swap_valid`` from that edge on. At three lanes, for example, a proposal of line 0 enters
+at edge 18 and can be taken at edge 19, and a vector whose eight lines all propose enters them at edges 18 to
+25.
+
+A proposal that meets a full FIFO (16 entries) is dropped and counted in SWAP_DROPS. The first pair of an
+``eval`` vector without ``hold`` also drops the previous vector's proposals that are still waiting to enter
+the FIFO, and counts them. That needs a slot shorter than 8 cycles, so it happens at LANES = 6 only. Proposals
+that do leave the FIFO are in order, so the proposals seen at the port are the model's list with the counted
+drops taken out.
+
+Release 1.0 judged all eight lines at once, after the last pair's update. Each proposal now reaches the port
+up to two cycles earlier or one cycle later than in release 1.0, line by line. Under a full FIFO the proposal
+that is dropped can therefore differ from release 1.0's, within the same rules.
 
 APB port
 --------
@@ -339,9 +351,14 @@ leaves free on that macro, and the results below follow.
        its last word is written. A vector accepted after the command's transfer ended sees the new word. One
        accepted before the transfer began sees the old word. In between, either.
    * - Test write or read of a power word that a read-modify-write is updating
-     - The test access lands before the update's read or after its write-back, never in between. A write that
-       meets an update already in flight waits for the write-back and so comes last. A read returns the word
-       before or after the update.
+     - The test access lands before the update's read or after its write-back, never in between. An access
+       that finds its word in flight, from the update's read to its write-back, waits for the write-back. A
+       test write then comes last, and a test read returns the updated word. A test write that lands before
+       the read gives the word that the update starts from, and a test read there returns the word before
+       the update.
+   * - Test access to another word of a power memory while vectors arrive
+     - The datapath holds the macro only at its read and write edges, so the access lands in a free cycle
+       between them, also under a steady stream at six lanes. It does not change the update in flight.
    * - Test access to a covariance memory while a group is being averaged
      - The access waits until the averager has written back the last entry of the group, then runs. A test
        write therefore comes after the group's update.

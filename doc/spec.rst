@@ -4,7 +4,7 @@ Noise spectrum estimator specification
 The noise spectrum estimator (NSE) sits behind the frequency-domain equalizer (FEQ) of a VDSL2 vectoring
 line card and serves eight lines. For every tone it slices each line's received sample to the nearest point
 of that tone's QAM constellation, and forms the 36 entries of the outer product of the eight decision errors:
-28 cross-line entries e_i conj(e_j) with i < j, and 8 powers |e_l|^2. Powers are averaged per tone and line
+28 cross-line entries e_i conj(e_j) with i < j, and 8 powers \|e_l\|^2. Powers are averaged per tone and line
 and checked against bit-loading thresholds, which yields bit-swap proposals. Cross-line entries are summed
 over groups of 16 tones, averaged per group and exported to the vectoring coefficient engine.
 
@@ -39,14 +39,15 @@ lanes, whose placed counts all lie far above the 31,000-cell estimate, so the sm
      - ``nse_accum``
      - 28 group sums and the snapshot bank that holds a finished group
    * - Power update
-     - ``nse_power``
-     - Read-modify-write of the four power memories, updated powers to the monitor
+     - ``nse_power``, ``nse_power_port`` (4)
+     - One two-line read-modify-write datapath shared by the four power memories, updated powers to the
+       monitor
    * - Covariance averager
      - ``nse_cov``
      - One entry a cycle from the snapshot and the covariance memories, export FIFO
    * - Monitor
      - ``nse_monitor``
-     - Threshold compare, 16-entry proposal FIFO, drop counter
+     - Threshold compare of one line pair a cycle, 16-entry proposal FIFO, drop counter
    * - APB bridge, registers
      - ``nse_apb``, ``nse_regs``
      - APB slave on ``pclk``, request and acknowledge across to ``clk``, register bus
@@ -206,9 +207,23 @@ Monitor
 
 The monitor takes each line's updated power code P from the power update. For an ``eval`` vector without
 ``hold``, a line with b >= 1 proposes one bit less if P > D_b, else one bit more if b < 15 and P < A_b. The
-thresholds reset to D_b = 0xFFFF and A_b = 0, so nothing is proposed until software sets them. Proposals enter
-the 16-entry proposal FIFO one a cycle in ascending line order, and one that meets a full FIFO is dropped and
-counted. The fields of a proposal are in the interface document.
+thresholds reset to D_b = 0xFFFF and A_b = 0, so nothing is proposed until software sets them. The fields of a
+proposal are in the interface document.
+
+The power update hands the monitor the two codes of one memory a cycle, those of lines 2m and 2m + 1 in the
+cycle after stage 2 has registered them, together with the two lines' sizes. Each of the two lines selects
+its remove and add thresholds by its size, and the result sets the pair's pending flags at edge R + m + 4
+(R is defined in section "Pipeline", and is 13 at three lanes, so the pairs are judged at edges 17 to 20).
+The monitor keeps each pair's power fields, sizes and add flags in its bank, and the tone with the first
+pair. Pending proposals enter the 16-entry proposal FIFO one a cycle, the lowest line first, so a vector's
+proposals leave in ascending line order, from edge R + 5 at the earliest. A proposal that meets a full FIFO
+is dropped and counted.
+
+The first pair (memory 0) of an ``eval`` vector without ``hold`` replaces whatever the previous vector left
+pending, and those proposals are dropped and counted too. A vector's lines are judged within four cycles and leave within eight, so this can
+only happen when the slot is shorter than 8 cycles, which is the case at LANES = 6 alone. ``nse_monitor``
+asserts that nothing is left pending at slots of 8 cycles or more, and that a later pair never finds its own
+lines still pending.
 
 A line with b = 0 is unloaded. Its error is forced to 0, so an average would decay to zero whatever the real
 noise, and an add proposal would rest on noise that was never measured. Such a line is therefore neither
@@ -237,22 +252,103 @@ lanes with q >= 36 are idle in the slot's last cycle.
      - Multiply with pre-adders, product register.
    * - 6 + c
      - Accumulate. At a complete group's last tone, sum plus product goes to the snapshot instead.
-   * - P_m - 1, P_m, P_m + 2
-     - Power memory m reads, registers the word, and writes the updated half.
+   * - R - 1 to R + m + 5
+     - Power update of memory m, in the table of the power update below.
    * - 5 + n, 6 + n, 7 + n, 8 + n
      - Covariance entry n of a finished group: C read, C registered, result into the export FIFO, C written.
-
-P_m = 5 + floor((29 + 2m) / LANES) is the product edge of the later of lines 2m and 2m + 1. At LANES = 3 the
-power memories read at edges 13, 14, 15 and 15, and write at 16, 17, 18 and 18.
 
 The first export word is valid after edge 7 and sampled at edge 8, so the latency is 8 cycles against the
 specification's 9. The spare cycle is kept for the averager, whose stage is close to the period at the slow
 corner. The averager issues its reads one a cycle while the export FIFO (8 words) has room for every entry in
 flight, counted from its registered fill level, so a stalled engine never loses a word.
 
-A power word is read 3 cycles before it is written, and the next vector's read comes a slot later, which is
-at least 6 cycles. A repeated tone therefore needs no forwarding, and an assertion in ``nse_power`` guards
-it. Tone, sizes and flags travel with the vector in pipeline registers to the power update and the monitor.
+Power update
+~~~~~~~~~~~~
+
+One datapath of two lines serves the four power memories in turn. Memory m holds lines 2m and 2m + 1, and the
+datapath computes the update of section "Averaging" exactly as release 1.0 did, so every code it writes is
+bit-identical to release 1.0's. A lane registers line l's power at edge 5 + floor((28 + l) / LANES). R, the
+read edge of memory 0, is the smallest edge at which the powers of lines 2m and 2m + 1 are registered by edge
+R + m + 1 for every m. Memory m then goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - R - 1
+     - The vector's side information (tone, sizes, hold and eval flags, k_pow) loads into the bank of its
+       parity, once for all four memories.
+   * - R + m
+     - The macro of memory m samples the read of word tone / 2.
+   * - R + m + 1
+     - The word is registered in the port's read register, beside the macro.
+   * - R + m + 2
+     - Stage 1 selects memory m's word, the tone's half of it and the powers of lines 2m and 2m + 1, and
+       registers both exact sums in the two sum registers.
+   * - R + m + 3
+     - Stage 2 rounds both sums into the two code registers.
+   * - R + m + 4
+     - The codes, the word address and the half enter the write register in memory m's port. The monitor
+       registers its judgement of the pair.
+   * - R + m + 5
+     - The macro samples the write of the tone's half.
+
+A vector on hold reads and writes none of the four memories, and a pair whose two lines are both unloaded
+leaves its memory alone.
+
+At three lanes the powers are registered at edge 14 (lines 0 and 1), 15 (lines 2 to 4) and 16 (lines 5 to
+7), so R = 13. The memories read at edges 13, 14, 15 and 16 and write at 18, 19, 20 and 21, and the next
+vector reads memory 0 at edge 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Slot S
+     - R
+     - Reads
+     - Writes
+   * - 3
+     - 12
+     - 13
+     - 13 to 16
+     - 18 to 21
+   * - 4
+     - 9
+     - 11
+     - 11 to 14
+     - 16 to 19
+   * - 5
+     - 8
+     - 9
+     - 9 to 12
+     - 14 to 17
+   * - 6
+     - 6
+     - 8
+     - 8 to 11
+     - 13 to 16
+
+Each memory's window, from its read to its write-back, spans six edges, and a slot is at least 6 cycles at
+every LANES from 3 to 6. The next vector's read of the same memory therefore comes after the write-back, and
+a repeated tone needs no forwarding. Only one memory is at each step in any cycle, so the steps share one set
+of selects. A further register stage would stretch the window to seven edges, longer than the slot at six
+lanes. The sum and code registers load through clock gates that follow the schedule. The RTL asserts that a
+lane's power is not overwritten before its stage 1, that each read comes after the write-back of the word
+before, and that each write goes to the word that was read.
+
+A vector's steps run from edge R - 1 to R + 8, longer than a slot at five and six lanes. At six lanes, with
+vector A accepted at edge 0 and vector B at edge 6, memory 1 writes A's word at edge 14 while memory 0 reads
+B's. The side information is therefore kept in two banks, which alternate vectors load at edge R - 1. A
+parity bit travels with each vector on the slot timer, and every step and the monitor's judgement use their
+own vector's bank. The write register in each port holds the word address and half that it writes, and the
+port also keeps the address of the word in flight, from its read to its write-back, for the memory control.
+
+The write register beside each macro keeps the shared datapath register to register at both ends, from a
+read register to the sum registers and from the code registers to the four write registers. The datapath
+uses a memory's macro only at its read and write edges (R + m and R + m + 5), and the memory control sees the
+memory busy at those two edges alone.
 
 Memories
 --------
@@ -283,12 +379,21 @@ was. The BIST inputs are tied inactive and A_DLY is tied high. On sky130 each wr
      - group x 8 + n / 4, 448 words used
      - real in bits 31 to 0, imaginary in bits 63 to 32
 
-Each power memory is read once and written once a slot, with only the half of the accepted tone written. After
-each core reset the memory control writes zero to every word of all nine memories in 512 cycles, with
-``feq_ready`` low. Test access goes through an indirect window (select, address, 64-bit data, command),
-because the APB window spans 4 KB. It takes a cycle that the datapath leaves free on that macro. For the tone
-table it holds ``feq_ready`` low for one cycle. A test access waits for the memory clear to end, and for any
-read-modify-write in flight on its macro to be written back, so a test write is never lost and comes last.
+Each power memory is read once and written once a slot, at edges R + m and R + m + 5 (section "Pipeline"),
+with only the half of the accepted tone written. After each core reset the memory control writes zero to every
+word of all nine memories in 512 cycles, with ``feq_ready`` low. Test access goes through an indirect window
+(select, address, 64-bit data, command), because the APB window spans 4 KB. It takes a cycle that the datapath
+leaves free on that macro. For the tone table it holds ``feq_ready`` low for one cycle. Every test access
+waits for the memory clear to end.
+
+A power memory is busy for the datapath only at its read and write edges, so under a steady stream at six
+lanes four edges of every six are still free for test access. A test access to the word whose
+read-modify-write is in flight, from the update's read to its write-back, waits until the write-back has
+landed. A test write to that word therefore comes last, and a test read returns the updated word. Test
+accesses to other words of the same memory may land between the two edges. A test read never takes the
+datapath's read edge, so the word that stage 1 takes from the read register is always the datapath's. On a
+covariance memory a test access waits for any read-modify-write in flight on its macro to be written back,
+so there too a test write is never lost and comes last.
 
 The SRAM's clock-to-output is about 6.6 ns at the slow corner. Every read word therefore goes straight into a
 register placed within 100 um of the macro pins, with no logic in between. Input hold at the macros is 0.85 to
@@ -485,20 +590,26 @@ Size
 The estimate is 31,000 placed cells: lanes with partial sums 17,000, slicers 3,600, and the averaging,
 monitor, APB and control 10,000. The input stage's 1,200 come on top, so the units add up to 31,800. No lane
 count comes near the estimate. The trial synthesis at three lanes gave 43,602 to 43,819 cells, as the
-synthesis report counts them with the nine memories (run records "Lane trial" and "Three lanes"). The locked
-planned size is therefore 44,000 synthesized cells, which replaces the estimate. The sign-off command allows
-1.5 times the plan, so the synthesized netlist may hold 66,000 cells without buffers and ties. In the release
-run (run record "Release 1.0 sign-off") it holds 43,810 cells, 41,443 of them without buffers and ties. The kit has no
-full-adder cell, so adders cost four to five cells a bit. LANES is set within 3 to 6 to the value whose placed
-count comes nearest 31,000, and the counts are kept in the run records.
+synthesis report counts them with the nine memories (run records "Lane trial" and "Three lanes"). Release 1.0
+was planned at 44,000 synthesized cells, and its release run (run record "Release 1.0 sign-off") holds 43,810,
+41,443 of them without buffers and ties. Most of the excess sat in the power update and the monitor, which
+built all eight lines side by side (section "Cells by unit").
 
-The outline follows from the size. The synthesized cells take 814,377 um2 when each flip-flop is counted at
-the size of the scan flip-flop that replaces it, and the nine memories take 1,350,922 um2. At the 53% start
-they need a core of 4.09 mm2, about 2,476 x 1,650 um at 1.5:1, and with a 20 um ring a die of about 2,516 x
-1,690 um (4,252,000 um2). The locked limits hold the die to at most 4,340,000 um2, which keeps one point of
-utilization in hand (4,332,000 um2 at 52%). In the release run from a clean checkout
-the die is 2,529.60 x 1,704.78 um, or 4,312,411 um2. Its core is sized for 3% more cells than synthesis gives,
-because placement adds buffers and ties (run record "Core sized for part of the placement growth").
+Release 1.1 shares both units over the slot. Its planned size is 34,000 synthesized cells, which replaces the
+estimate, and the goal of the locked limits holds the count to at most 36,000. The sign-off command allows
+1.5 times the plan, but the goal is the tighter bound. Sign-off synthesis of release 1.1 gives 34,699 cells.
+The kit has no full-adder cell, so adders cost four to five cells a bit. LANES is set within 3 to 6 to the
+value whose placed count comes nearest 31,000, and the counts are kept in the run records.
+
+The outline follows from the size. Release 1.0's synthesized cells take 814,377 um2 when each flip-flop is
+counted at the size of the scan flip-flop that replaces it, and the nine memories take 1,350,922 um2. At the
+53% start they need a core of 4.09 mm2, about 2,476 x 1,650 um at 1.5:1, and with a 20 um ring a die of about
+2,516 x 1,690 um (4,252,000 um2). Release 1.0's limits held the die to at most 4,340,000 um2, which kept one
+point of utilization in hand (4,332,000 um2 at 52%). In its release run from a clean checkout the die is
+2,529.60 x 1,704.78 um, or 4,312,411 um2. Its core is sized for 3% more cells than synthesis gives, because
+placement adds buffers and ties (run record "Core sized for part of the placement growth"). The limits of
+release 1.1 hold the die to at most 4,100,000 um2, the 53% outline of about 35,500 synthesized cells with the
+nine memories.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -506,10 +617,11 @@ Cells by unit
 The synthesized netlist is flat, and most of its combinational cells have generated names. So ``make
 size-by-unit`` synthesizes the same RTL once more with the same script and settings, but keeps every module
 and builds it where it stands. No logic is then optimized across a module border, and each cell belongs to the
-module that holds its logic. That costs 1,260 cells, or 2.9%, since the run gives 45,070 cells against the
-43,810 of the flat netlist. It gives the same 7,482 registers, unit by unit, since registers keep their names
-in both netlists. The table was written at commit ``1937522``, whose RTL is that of the freeze, and leaves out
-the nine memories.
+module that holds its logic. For release 1.0 that cost 1,260 cells, or 2.9%, since the run gave 45,070 cells
+against the 43,810 of the flat netlist, and it gave the same 7,482 registers, unit by unit, since registers
+keep their names in both netlists. The release 1.0 column was written at commit ``1937522``, whose RTL is
+that of the freeze. The release 1.1 column comes from the same target on the shared power update and
+monitor, and its registers again match the flat netlist's. The table leaves out the nine memories.
 
 .. list-table::
    :header-rows: 1
@@ -517,88 +629,107 @@ the nine memories.
    * - Unit
      - Modules
      - Estimate
-     - Cells
-     - Registers
+     - Release 1.0 cells
+     - Release 1.1 cells
+     - Release 1.1 registers
    * - Lanes (3)
      - ``nse_lane``
      - 10,000 (4 lanes)
      - 6,946
+     - 6,819
      - 595
    * - Partial sums
      - ``nse_accum``
      - 7,000
      - 4,974
+     - 4,977
      - 2,955
    * - Lanes with partial sums, together
      -
      - 17,000
      - 11,920
+     - 11,796
      - 3,550
    * - Slicers (8)
      - ``nse_slicer``
      - 3,600
      - 4,367
+     - 4,328
      - 160
    * - Input stage
      - ``nse_input``
      - 1,200
      - 637
+     - 640
      - 340
    * - Power update
      - ``nse_power``
      - 2,500
      - 9,493
-     - 620
+     - 3,413
+     - 269
    * - Covariance averager
      - ``nse_cov``
      - 2,500
      - 5,307
+     - 5,283
      - 725
    * - Monitor
      - ``nse_monitor``
      - 2,500
      - 6,472
+     - 3,433
      - 692
    * - APB bridge, registers
      - ``nse_apb``, ``nse_regs``
      - 1,500
      - 3,410
+     - 3,414
      - 792
    * - Memory control
      - ``nse_memctl``
      - 1,000
      - 692
+     - 729
      - 14
    * - Memory ports (9)
-     - ``nse_mem_port``
+     - ``nse_mem_port``, and ``nse_power_port`` in release 1.1
      -
      - 2,223
-     - 585
+     - 2,473
+     - 797
    * - Top level, resets, memory wrappers
      - ``nse``, ``nse_reset_sync``, ``nse_sram_512x64``
      -
      - 549
+     - 311
      - 4
    * - Averaging, monitor, APB and control, together
      -
      - 10,000
      - 28,146
-     - 3,432
+     - 19,056
+     - 3,293
    * - All units
      -
      - 31,800
      - 45,070
-     - 7,482
+     - 35,820
+     - 7,343
    * - Sign-off synthesis, flat
      -
      -
      - 43,810
-     - 7,482
+     - 34,690
+     - 7,343
 
 The lanes, the partial sums and the input stage come in under their estimates. The lane estimate was made for
-four lanes, 7,500 cells at three, and each lane takes about 2,300. The other units are over, the memory
-control once its nine ports are counted with it, and the averaging, monitor, APB and control take 2.8 times
-their estimate. Their cells are held as follows.
+four lanes, 7,500 cells at three, and each lane takes about 2,300. In release 1.0 the power update and the
+monitor built all eight lines side by side and took 9,493 and 6,472 cells. Release 1.1 shares both over the
+slot, which takes 9,119 cells out of the two units. The power update now holds 3,413 cells against the about
+3,000 planned for it, and the monitor 3,433 against about 3,000. The memory ports grow by 250 cells, because
+each power memory's port now holds the write register and the address in flight. The averaging, monitor, APB
+and control still take 1.9 times their estimate. Their cells are held as follows in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -608,39 +739,42 @@ their estimate. Their cells are held as follows.
      - Estimate
      - What holds the cells
    * - Power update
-     - 9,493
-     - 2,500
-     - Each of the eight lines has its own update. Stage 1 shifts the 12-bit mantissa by k and then by the
-       exponent (up to 31 places) into a 52-bit sum, with a 20-bit subtractor and a 52-bit adder. Stage 2
-       finds the leading one of the 51-bit sum, shifts a 13-bit window out of it and rounds. That is about
-       1,100 cells a line. The 620 registers are mostly the eight 51-bit sums and 16-bit codes.
+     - 3,413
+     - 2,500, about 3,000 planned
+     - One datapath of two lines serves the four memories. Each line's stage 1 shifts the 12-bit mantissa by
+       k and then by the exponent (up to 31 places) into a 52-bit sum, with a 20-bit subtractor and a 52-bit
+       adder, and its stage 2 finds the leading one of the 51-bit sum, shifts a 13-bit window out of it and
+       rounds. That line datapath took about 1,100 cells in release 1.0. Four-way selects bring memory m's
+       word and its two lines' powers to it. Of the 269 registers, the two 51-bit sums, the two 16-bit codes
+       and the two banks of side information take 230.
    * - Monitor
-     - 6,472
-     - 2,500
-     - Each line picks its remove and add thresholds by its constellation size out of 15 and 14 registered
-       16-bit values, 3,712 multiplexer inputs over the eight lines, and compares its code with both. The
-       16-entry proposal FIFO holds 512 of the 692 registers, and each entry has a 32-bit shift
-       multiplexer.
+     - 3,433
+     - 2,500, about 3,000 planned
+     - The two lines of a pair pick their remove and add thresholds by size out of 15 and 14 registered
+       16-bit values, 928 multiplexer inputs, and compare their codes with both. The 16-entry proposal FIFO
+       of 32-bit words holds 512 of the 692 registers, and each entry has a 32-bit shift multiplexer.
    * - Covariance averager
-     - 5,307
+     - 5,283
      - 2,500
      - A 28-way select of the 2x25-bit snapshot entries, for each part a 40-bit adder of three terms
        between shifters by k, a 4-way select of the 64-bit memory word, and the 8-entry export FIFO of
        71-bit words, which holds 568 of the 725 registers.
    * - APB bridge, registers
-     - 3,410
+     - 3,414
      - 1,500
      - 792 registers, of which the 29 thresholds take 464 and the memory window's data 64, and a 32-bit
        read multiplexer over every register word.
    * - Memory control and memory ports
-     - 2,915
+     - 3,202
      - 1,000
      - Each of the nine ports has a 64-bit read register and selects 76 bits between the datapath and the
-       test side, about 250 cells a port. The memory control selects one of the nine 64-bit read words
-       for the window.
+       test side. Each of the four power ports also holds a write register (32 bits of codes, the word
+       address and the half) and the address of the word in flight, 53 registers more than release 1.0's
+       port. The memory control selects one of the nine 64-bit read words for the window, and compares the
+       test address with the four addresses in flight.
    * - Slicers
-     - 4,367
+     - 4,328
      - 3,600
-     - About 550 cells a slicer for 20 registers: two 14-bit magnitudes and their comparison, a 15-bit sum,
+     - About 540 cells a slicer for 20 registers: two 14-bit magnitudes and their comparison, a 15-bit sum,
        two 15-bit error subtractors with saturation, and the clip and corner comparisons of both
        coordinates.

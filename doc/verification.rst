@@ -94,8 +94,9 @@ These checks run in every run, whatever the test sequence.
 Runs
 ----
 
-Runs are named as the sign-off bench names them, by their plusargs. The review findings R1 to R9 and the
-second review's cases S1 to S5 are those of "Design review".
+Runs are named as the sign-off bench names them, by their plusargs. The review findings R1 to R12 and the
+second review's cases S1 to S5 are those of "Design review". Release 1.1 (commit ``16ab5ee``) passes all
+twelve runs at three lanes with the bench and model of release 1.0 unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,7 @@ second review's cases S1 to S5 are those of "Design review".
      - Test writes and reads of power words swept across the read-modify-write of a vector on the same word,
        and test writes of covariance words swept across the averaging of their group. Each outcome must be
        one that the interface allows, and memory must agree with the export that was seen.
-     - R6
+     - R6, R11 at three lanes
    * - test=apbreset,seed=8
      - An APB reset while a tone-table write is held by the memory clear, then a write begun in the first
        ``pclk`` cycle after ``presetn`` rises, which must land after the held one. Then 24 APB resets swept
@@ -178,6 +179,116 @@ second review's cases S1 to S5 are those of "Design review".
        synchronizers and act directly. A reset shorter than a cycle then reaches the core's registers
        without being stretched to whole cycles.
      - All of the above at random, direct resets
+
+Assertions
+----------
+
+The RTL carries assertions, which the simulator checks in every bench run and in the runs outside CI below. A
+failing assertion fails the run. Those of the power update, its memory ports and the monitor are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``lane_on_schedule``
+     - ``nse_power``
+     - Each lane registers line l's power at the slot-timer step that the schedule expects, edge
+       5 + floor((28 + l) / LANES).
+   * - ``lane_held``
+     - ``nse_power``
+     - Stage 1 of memory m comes after lines 2m and 2m + 1 are registered and within a slot of it, so the
+       next vector has not yet overwritten them.
+   * - ``read_word_held``
+     - ``nse_power``
+     - No test read takes a memory's datapath read edge, so the word that stage 1 takes is the datapath's.
+   * - ``slot_length``
+     - ``nse_power``
+     - The slot is at least 6 cycles, so each write-back comes before the next vector's read.
+   * - ``k_pow_range``
+     - ``nse_power``
+     - k_pow is at most 8.
+   * - ``datapath_first``
+     - ``nse_power_port``
+     - No test access meets a datapath read or write-back on the macro.
+   * - ``read_and_write_apart``
+     - ``nse_power_port``
+     - The datapath never reads and writes back at the same edge.
+   * - ``read_after_write_back``
+     - ``nse_power_port``
+     - A datapath read comes only when no word of that memory is in flight.
+   * - ``write_to_word_read``
+     - ``nse_power_port``
+     - Each write-back goes to the word address that was read (R10).
+   * - ``load_after_read``
+     - ``nse_power_port``
+     - The write register loads only while a word is in flight.
+   * - ``no_left_over``
+     - ``nse_monitor``
+     - At slots of 8 cycles or more, no proposal is left pending when the next vector's first pair is judged.
+   * - ``pairs_apart``
+     - ``nse_monitor``
+     - A vector's later pair never finds its own lines still pending.
+
+Runs outside CI
+---------------
+
+Two make targets hold the shared power update of release 1.1 to what the locked bench cannot show at three
+lanes. They run in the simulator outside CI, because each builds a design that CI does not build: ``make
+lanes-six`` a copy of the RTL whose package sets LANES = 6, and ``make r12-compare`` release 1.0's RTL
+(commit ``3a5554d``) beside the working tree. Each has a test target that must see it fail.
+
+``make lanes-six`` runs a bench of its own (scripts/lanes_six_tb.sv) against the reference model. It sets
+k_pow = 3 and k_cov = 2 and thresholds that differ by size, and fills a tone table of 256 tones in which every
+line's size differs between neighbouring tones and about one line in eight is unloaded. It then holds
+``feq_valid`` high through six symbols of 256 tones, the later five judged and some tones on hold, and a tail
+of repeated tones beside neighbours that share a power word, 1,571 vectors in all. Every interval must be the
+6-cycle slot. During the stream it makes test writes and reads to each power memory in turn, half a symbol
+away from the stream's tone so that the model's order of updates and accesses is exact. Each memory command
+must end within 14 ``pclk`` cycles, and a transfer still open after 400 counts as starved and ends the run.
+Every export word with its latency of 8 cycles, every proposal, every test read and SWAP_DROPS are checked
+against the model, and after the stream all 512 power words are read back and compared. ``SIM_SEED`` sets the
+seed, and ``LANES_SIX_COMMIT`` runs a commit's RTL instead of the working tree's. ``make test-lanes-six`` runs
+it on two copies of release 1.0's power update edited by scripts in tests/cases, and requires the expected
+failure from each. One keeps each power memory busy for six edges, from the read to the write-back, and a
+test write starves. The other writes back to the word of the vector that the input side now holds, and a
+power word differs from the model.
+
+``make r12-compare`` runs the bench's workload run (``test=workload``) under scripts/trace_tb.sv, which writes
+the block's outputs once a ``clk`` cycle, on release 1.0's RTL and on the working tree's, both at the
+package's LANES and with ``swap_ready`` high as that run keeps it. Both bench runs must pass, and
+scripts/r12_compare.py requires each trace to hold at least 10,000 cycles. It compares the export words
+(``cov_valid``, ``cov_data``, ``cov_group``, ``cov_last``) cycle for cycle, the proposals as an ordered list
+in which each word must equal release 1.0's and arrive from two cycles earlier to one cycle later, and the APB
+transfer ends as an ordered list of read data and error bit. ``feq_ready`` is reported but not judged. A line
+it cannot parse, an empty or short trace, or an unknown handshake bit where release 1.0's is known fails the
+comparison. ``R12_COMMIT`` compares a commit's RTL instead of the working tree's. ``make test-r12-compare``
+requires it to fail on the working trace with one proposal's lowest digit changed, on the trace with a line
+cut short, and on an empty trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Check
+     - Design
+     - Result
+   * - ``make lanes-six``, seeds 1 to 3
+     - ``16ab5ee`` at LANES = 6
+     - Pass at each seed: 1,571 vectors, longest test command 10 ``pclk`` cycles, every power word equal to
+       the model.
+   * - ``make test-lanes-six``
+     - release 1.0, the two edited copies
+     - Both runs fail as required (a test write still open after 400 ``pclk`` cycles, and wrong power words).
+   * - ``make r12-compare``
+     - ``3a5554d`` against the working tree with the RTL of ``16ab5ee``, LANES = 3
+     - Pass: 5,432 export words equal cycle for cycle, 7,256 proposals (7,220 two cycles earlier and 36 one
+       cycle earlier) and 148 APB transfer ends equal as lists.
+   * - ``make test-r12-compare``
+     - edited, cut and empty traces
+     - All three fail as required.
 
 Figures
 -------
@@ -230,13 +341,16 @@ Not covered
   one on average over a long run, so it would take about 65,000 vectors, or nearly 800,000 cycles, in every
   pass of the run list. SWAP_DROPS, whose vectors drop eight proposals each, is saturated in the registers
   run.
-* Only the built LANES = 3 is run. The bench learns LANES from the ID register and its checks follow it, but
-  the proposal drops that only LANES = 6 can cause with ``swap_ready`` high are not seen.
+* The sign-off bench runs only the built LANES = 3. ``make lanes-six`` runs six lanes outside CI, where the
+  proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, but
+  its test accesses keep clear of the word in flight, so the wait for a write-back is exercised at three
+  lanes only (``test=collisions,seed=7``). LANES = 4 and 5 are run by neither.
 * Thresholds, k_pow and k_cov are changed only between stretches of traffic, because the interface leaves
   free the vector from which a change takes effect.
 * ``scan_en`` stays low, and ``test_mode`` is high only in the last random run, which makes no APB transfer
   while the core is in reset. Scan is checked by its own shift simulation.
-* Two mutants of the sign-off draw survive because no port can show them. With the averager's snapshot
+* Mutants and coverage are recorded for release 1.0 only. In release 1.0's sign-off draw, two mutants
+  survive because no port can show them. With the averager's snapshot
   busy flag stuck at 0, the input stage holds back a group's last tone only while the export FIFO holds a
   word. The snapshot is busy with that FIFO empty only until the group's first word arrives, 8 cycles
   after the group's last tone, and the next complete group reaches its fifteenth tone no sooner than 14
