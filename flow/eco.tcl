@@ -25,6 +25,28 @@ detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top
   -output_drc $::env(FLOW_OUTPUT)_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
+
+# second pass on the rerouted wires
+# The reroute can lengthen a net after its repair, as it took a hold buffer's wire to a
+# memory data pin past the pin's slew limit (run area_recovery), so slew and load are
+# read again and mended once more where they fail, with hold repaired after the new
+# buffers.
+read_routed_wires $::env(FLOW_OUTPUT)
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "limit violations on the rerouted wires: $limit_violations"
+if {$limit_violations > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
+    -output_drc $::env(FLOW_OUTPUT)_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+}
 check_supplies
 check_antennas
 

@@ -51,7 +51,7 @@ $(FLOW_BUILD)/2_grid.odb $(FLOW_BUILD)/2_grid.def &: $(FLOW_BUILD)/2_grid.sum
 	$(call flow_run,$(FLOW_BUILD)/2_grid,flow/grid.tcl,FLOW_INPUT=$(FLOW_BUILD)/1_floorplan.odb)
 
 $(FLOW_BUILD)/3_place.sum: $(FLOW_BUILD)/2_grid.odb FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS)' $< $(FLOW_COMMON) flow/place.tcl flow/scan_chains.tcl flow/ties.tcl flow/clock_gates.tcl
+	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS)' $< $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_chains.tcl flow/ties.tcl flow/clock_gates.tcl
 
 $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.v &: $(FLOW_BUILD)/3_place.sum
 	$(call flow_run,$(FLOW_BUILD)/3_place,flow/place.tcl,FLOW_INPUT=$(FLOW_BUILD)/2_grid.odb)
@@ -113,7 +113,8 @@ floorplan-check: $(FLOW_BUILD)/3_place.def
 	@grep -E "^(ok|MISS|note|die|FAIL|PASS|Error)" $(FLOW_BUILD)/floorplan_check.log
 	@grep -q "^PASS floorplan_check" $(FLOW_BUILD)/floorplan_check.log
 
-# The check must fail on a layout with a memory turned and a pin moved.
+# The check must fail on a layout with a memory turned and a pin moved, and on one with
+# the registers of a power memory's port and of the power update moved far away.
 test-floorplan-check: $(FLOW_BUILD)/3_place.def
 	@sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_BUILD)/3_place.def > $(FLOW_BUILD)/turned_macro.def
 	@CHECK_PLACED_DEF=$(FLOW_BUILD)/turned_macro.def $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/turned_macro.log 2>&1 || true
@@ -122,6 +123,13 @@ test-floorplan-check: $(FLOW_BUILD)/3_place.def
 	@grep -q "^MISS every port on its planned edge, misplaced: cov_ready" $(FLOW_BUILD)/turned_macro.log
 	@grep -q "^FAIL floorplan_check" $(FLOW_BUILD)/turned_macro.log
 	@echo "test-floorplan-check: the check failed the turned memory and the moved pin, as it must"
+	@sed -f tests/cases/floorplan_moved_registers.sed $(FLOW_BUILD)/3_place.def > $(FLOW_BUILD)/moved_registers.def
+	@CHECK_PLACED_DEF=$(FLOW_BUILD)/moved_registers.def $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/moved_registers.log 2>&1 || true
+	@grep -E "^(MISS|FAIL|PASS|Error)" $(FLOW_BUILD)/moved_registers.log
+	@grep -Eq "^MISS u_port_power_2: [0-9]+ read registers, farthest [0-9]{4,}\.[0-9] um" $(FLOW_BUILD)/moved_registers.log
+	@grep -Eq "^MISS [0-9]+ of [0-9]+ cells bound to power_update inside it" $(FLOW_BUILD)/moved_registers.log
+	@grep -q "^FAIL floorplan_check" $(FLOW_BUILD)/moved_registers.log
+	@echo "test-floorplan-check: the check failed the moved port and update registers, as it must"
 
 # pictures of the placed and the final layout; doc/layout.png is a copy of the final one
 PICTURE_RESOLUTION ?= 2.5

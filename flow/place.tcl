@@ -21,6 +21,8 @@ foreach tie $tie_cells {
   repair_tie_fanout -separation $tie_separation $tie
 }
 
+source $flow_dir/regions.tcl
+
 # first placement, for the chains
 global_placement -density $place_density
 source $flow_dir/scan_chains.tcl

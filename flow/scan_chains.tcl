@@ -129,11 +129,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # A chain must not end on the first stage of a synchronizer, whose output would
-  # then reach a port.
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [first_stage [lindex $order $last 0]]} {
-    set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order $last-1]]
-    incr last -1
+  # then reach a port, so the last flop that is none moves to the end.
+  set index [expr {[llength $order] - 1}]
+  while {$index > 0 && ([lindex $order $index] eq "lockup" || [first_stage [lindex $order $index 0]])} {
+    incr index -1
+  }
+  if {$index < [llength $order] - 1} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
   lappend chains $order
 }

@@ -28,6 +28,8 @@ set ocv_derate 0.05
 set test_controls {scan_en test_mode}
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
+set clock_gate_enable GATE
+set register_data_pin D
 # A clock gate whose registers lie in two groups this far apart, centre to centre and
 # each of at least the given size, is cloned after placement: a subtree over such a span
 # took its registers 0.5 ns past the rest of the tree (run clock_gate_split).
@@ -36,11 +38,10 @@ set clock_gate_min_group 8
 
 # floorplan
 set start_utilization 0.53
-# Placement adds tie cells, port buffers and repair buffers, 7.6% over the synthesized
-# cells with their scan twins. The core is sized for 3% more than the netlist: a core
-# for the whole growth missed setup in sign-off, and this one holds the placed design
-# within a point of the start (run placed_core).
-set placement_growth 1.03
+# The core holds the synthesized cells with their scan twins and the memories at the start
+# utilization, with nothing added for the ties and buffers of placement, as the die area
+# goal is derived (run area_recovery).
+set placement_growth 1.0
 set aspect_ratio 1.5
 set core_margin 20.0
 set site CoreSite
@@ -146,6 +147,24 @@ set top_signal_layer Metal5
 set place_density 0.60
 set tie_cells {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 set tie_separation 5.0
+
+# power update region in channel A
+# The region is centred on the column gap between the power memories' pin edges. The
+# rows within the margin of each pin edge are left to the ports' read and write registers,
+# which must stand within 100 um of their pins. The density is that of the bound cells
+# over the region, which sets its width.
+set power_region_memories {u_mem_power_0 u_mem_power_1 u_mem_power_2 u_mem_power_3}
+# The threshold registers feed only the monitor's judge. Left in channel B, their 464 bits
+# crossed the column gap and overfilled it (run area_recovery).
+set power_region_units {u_power.* u_monitor.* u_regs.remove_threshold* u_regs.add_threshold*}
+set power_region_left_out {u_monitor.g_entry* u_monitor.count* u_monitor.swap_*}
+set power_region_margin 40.0
+set power_region_density 0.5
+# The proposal FIFO is left free. Bound at channel A's east end it overfilled the channel's
+# centre in both trials (run area_recovery).
+set fifo_region_units {}
+set port_region_registers {read_word* write_*}
+set port_region_depth 40.0
 
 # routing
 # Global routing leaves half of Metal2 and a third of Metal3 to the detailed router, which

@@ -160,8 +160,10 @@ clock-tree-tight:
 	$(call clock_tree,tight,slow,0.001)
 
 # utilization of the placed design
+# The core holds the netlist at the 53% start with nothing added for placement, as the die
+# area goal is derived, so the placed design is held within 2 points (run area_recovery).
 UTILIZATION_DEF ?= $(FLOW_BUILD)/3_place.def
-UTILIZATION_TOLERANCE ?= 0.01
+UTILIZATION_TOLERANCE ?= 0.02
 UTILIZATION_DIR := $(CHECKS)/utilization
 
 # $(1) run name, $(2) target utilization, empty for the flow's setting

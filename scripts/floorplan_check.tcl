@@ -2,7 +2,10 @@
 
 # targets
 set target_utilization 0.53
-set utilization_tolerance 0.01
+# The die area goal sizes the core at the 53% start with no allowance for the ties and
+# buffers that placement adds, about 8% of the cell area, so the placed design is held
+# within 2 points of the start (run area_recovery).
+set utilization_tolerance 0.02
 set target_aspect 1.5
 set aspect_tolerance 0.01
 set least_core_margin 20.0
@@ -30,6 +33,12 @@ set memory_pins {
   u_mem_tone east
 }
 set south_ports {clk pclk presetn rst_n test_mode apb_* scan_*}
+set region_name power_update
+set power_ports {
+  u_mem_power_0 u_port_power_0 u_mem_power_1 u_port_power_1
+  u_mem_power_2 u_port_power_2 u_mem_power_3 u_port_power_3
+}
+set port_register_reach 100.0
 
 set misses 0
 proc miss {text} {
@@ -280,6 +289,180 @@ foreach net [$block getNets] {
   }
 }
 judge [expr {$chip_shapes == 0}] "$chip_layer left to the chip, $chip_shapes supply shapes found"
+
+# power update region
+# Every cell that placement bound to the region must lie inside it.
+set region [$block findRegion $region_name]
+if {$region eq "NULL"} {
+  miss "no region $region_name in the layout"
+} else {
+  set region_boxes [lmap region_box [$region getBoundaries] {box_um $region_box}]
+  set bound 0
+  set inside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr bound
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      foreach region_box $region_boxes {
+        lassign $region_box rx0 ry0 rx1 ry1
+        if {$x0 >= $rx0 - 0.001 && $y0 >= $ry0 - 0.001 && $x1 <= $rx1 + 0.001 && $y1 <= $ry1 + 0.001} {
+          incr inside
+          break
+        }
+      }
+    }
+  }
+  foreach region_box $region_boxes {
+    puts [format "     region $region_name at %8.2f %8.2f %8.2f %8.2f" {*}$region_box]
+  }
+  judge [expr {$bound > 0 && $inside == $bound}] [format "%d of %d cells bound to $region_name inside it (%.1f%%)" \
+    $inside $bound [expr {$bound > 0 ? 100.0 * $inside / $bound : 0.0}]]
+}
+
+# Returns the distance in microns from the centre of an instance to a memory's pin edge,
+# the stretch of its outline that its signal pins span.
+proc pin_edge_distance {inst memory} {
+  lassign [box_um [$memory getBBox]] mx0 my0 mx1 my1
+  set side [pin_side $memory]
+  set low 1e9
+  set high -1e9
+  foreach iterm [$memory getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+    if {$side in {south north}} {
+      set low [expr {min($low, $px0)}]
+      set high [expr {max($high, $px1)}]
+    } else {
+      set low [expr {min($low, $py0)}]
+      set high [expr {max($high, $py1)}]
+    }
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  switch -- $side {
+    south { set along $x; set across [expr {abs($y - $my0)}] }
+    north { set along $x; set across [expr {abs($y - $my1)}] }
+    west { set along $y; set across [expr {abs($x - $mx0)}] }
+    east { set along $y; set across [expr {abs($x - $mx1)}] }
+    default { return 1e9 }
+  }
+  set beside [expr {max(0.0, $low - $along, $along - $high)}]
+  return [expr {hypot($across, $beside)}]
+}
+
+# registers from the timer, and clock gates by their masters
+set sequential [dict create]
+foreach cell [all_registers] {
+  dict set sequential [sta::sta_to_db_inst $cell] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [setting clock_gate_masters]} {
+    dict set sequential $inst 1
+  }
+}
+
+# Returns the cell that drives a net, looking back through buffers and inverters that
+# placement may have put in.
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $::sequential $driver]} {
+      return $driver
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return $driver
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Tells whether the output of a register reaches an input of the memory through logic alone.
+proc reaches_memory {inst memory} {
+  global port_select_depth
+  set seen [dict create $inst 1]
+  set pending [list [list $inst 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry cell depth
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set next [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen $next]} {
+          continue
+        }
+        if {$next eq $memory} {
+          return 1
+        }
+        dict set seen $next 1
+        if {[dict exists $::sequential $next]} {
+          continue
+        }
+        set next_depth [expr {[regexp {^sg13g2_(buf|inv)_} [[$next getMaster] getName]] ? $depth : $depth + 1}]
+        if {$next_depth <= $port_select_depth} {
+          lappend pending [list $next $next_depth]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# read and write registers of the power memories' ports
+# A read register takes its data straight from the memory, and a write register drives
+# the memory's inputs through the port's select, a few gates deep besides buffers. The
+# port's word in flight reaches the memory only through the memory control's arbitration,
+# deeper than that, and is not held to the pins.
+set port_select_depth 3
+foreach {name port} $power_ports {
+  set macro [dict get $memory $name]
+  set counts {read 0 write 0}
+  set farthest {read 0.0 write 0.0}
+  set far_names {}
+  foreach inst [$block getInsts] {
+    if {![string match "$port\[./\]*" [$inst getName]] || ![dict exists $sequential $inst] ||
+        [[$inst getMaster] getName] in [setting clock_gate_masters]} {
+      continue
+    }
+    set kind ""
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [source_of [$data getNet]] eq $macro} {
+      set kind read
+    }
+    if {$kind eq "" && [reaches_memory $inst $macro]} {
+      set kind write
+    }
+    if {$kind eq ""} {
+      continue
+    }
+    set distance [pin_edge_distance $inst $macro]
+    dict incr counts $kind
+    dict set farthest $kind [expr {max([dict get $farthest $kind], $distance)}]
+    if {$distance > $port_register_reach} {
+      lappend far_names [$inst getName]
+    }
+  }
+  foreach kind {read write} {
+    judge [expr {[dict get $counts $kind] > 0 && [dict get $farthest $kind] <= $port_register_reach}] \
+      [format "%s: %d %s registers, farthest %.1f um from the pin edge of %s" \
+        $port [dict get $counts $kind] $kind [dict get $farthest $kind] $name]
+  }
+  if {[llength $far_names] > 0} {
+    puts "note [llength $far_names] registers of $port beyond $port_register_reach um: [lrange $far_names 0 4]"
+  }
+}
 
 # scan
 # Walks from a net through buffers and inverters and returns the scan inputs and scan
