@@ -160,6 +160,21 @@ Layout findings
      - medium
      - The stages keep the technology's via resistances for the extraction.
      - run record "Via resistance in the routed extraction"
+   * - L5
+     - On release 1.1's smaller outline a chain ended on the core reset synchronizer's first stage, and
+       the stitching moved that flop forward past the lockup latch to the head of the APB chain, so the
+       chain changed from ``clk`` to ``pclk`` without a latch.
+     - high
+     - The last flop that is not a first stage moves to the end of the chain instead.
+     - ``make floorplan-check``, ``make scan-shift``, run record "Area recovery"
+   * - L6
+     - With the power update, the judge and the thresholds bound to channel A, the proposal FIFO finds no
+       room by the swap pins and is placed at the east end of channel B, so its head crosses to the swap
+       pins through the strip east of the memory columns.
+     - low
+     - Open. Five layouts that bound the FIFO at channel A's east end overflowed the global routes more,
+       and the two that got furthest did not route clean. The swap outputs meet their budget from channel B.
+     - run record "Area recovery"
 
 Release 1.1 review
 ------------------

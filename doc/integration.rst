@@ -2,13 +2,13 @@ Integration notes for the noise spectrum estimator
 ==================================================
 
 The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 115 MHz (8.695 ns) at the slow corner. It
-holds about 44,000 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
+holds about 34,700 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
 function, floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port
 and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
 place, feed, clock, time and test the block from the files that ``make views`` writes.
 
 The figures of the layout are those of the release run, the whole sign-off from a clean checkout in run
-record "Release 1.0 sign-off". Each section keeps them in one table whose title names that run, and the pin
+record "Release 1.1 sign-off". Each section keeps them in one table whose title names that run, and the pin
 tables are generated from that run's final DEF, so that all of them can be renewed together after a new
 layout.
 
@@ -22,15 +22,15 @@ with 3% added for the cells that placement adds, and the nine memories at a star
 east side, and the tone table stands upright at the north end of the west column (specification, section
 "Floorplan").
 
-.. list-table:: Outline, run record "Release 1.0 sign-off"
+.. list-table:: Outline, run record "Release 1.1 sign-off"
    :header-rows: 1
 
    * - Figure
      - Value
    * - Die
-     - 2,529.60 x 1,704.78 um (4.31 mm2), origin at the south-west corner
+     - 2,463.84 x 1,663.20 um (4.10 mm2), origin at the south-west corner
    * - Core
-     - 2,489.28 x 1,659.42 um, from (20.16, 22.68) um
+     - 2,423.52 x 1,617.84 um, from (20.16, 22.68) um
    * - Ring around the core
      - 20.16 um on the west and east, 22.68 um on the south and north
 
@@ -73,7 +73,7 @@ TopMetal2, and checks the density rules after fill. The memories are black boxes
 ``nse.gds`` holds them as the kit's layouts.
 
 Our extraction saw no fill. Fill raises the capacitance of the wires, and the block's setup slack at the slow
-corner is +0.349 ns in run record "Release 1.0 sign-off", so the chip should time the block again on an
+corner is +0.353 ns in run record "Release 1.1 sign-off", so the chip should time the block again on an
 extraction with fill.
 
 Power
@@ -81,8 +81,9 @@ Power
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Inside, Metal1 rails run along the cell
 rows and Metal5 straps cross the memories' Metal4 supply pins. Above them, TopMetal1 straps of VDD and VSS
-alternate north-south over the whole height of the block, 33 of each net, and the table "Supply pins" above
-gives them. Their width and pitch are set by ``top_strap_width`` and ``top_strap_pitch`` in the flow
+alternate north-south, 32 of each net over the whole height of the block and four shorter ones of each net,
+2 um wide, close to the west and east edges of the core. The table "Supply pins" above gives them. The width
+and pitch of the full-height straps are set by ``top_strap_width`` and ``top_strap_pitch`` in the flow
 settings. All TopMetal1 straps are pins, and nothing else connects the block to the chip's grid.
 
 The chip feeds the block from TopMetal2 straps that run east-west across it, with a via array (TopVia2)
@@ -90,7 +91,8 @@ wherever a chip strap crosses a TopMetal1 strap of its own net. We assume a chip
 VSS strap in every 150 um, VSS half a pitch (75 um) north of VDD, and the first VDD strap 75 um north of the
 block's south edge. That is what a chip team would choose for a block of this size under a bump array of about
 150 um. It gives 11 straps of each net over the block's height, and each full-height TopMetal1 strap is fed
-every 150 um, so no point of it lies more than 75 um from a feed.
+every 150 um, so no point of it lies more than 75 um from a feed. The shorter straps are fed wherever a chip
+strap crosses them.
 
 Our IR-drop analysis feeds the block only at these crossings. ``make feed-points`` reads the TopMetal1 straps
 from the final layout, places the chip's straps at the given pitch (``FEED_PITCH_UM``, 150 um) and offset
@@ -106,29 +108,29 @@ specification's section "Budgets"). The chip's grid and package drop adds to the
 shared between the two levels. The block is flat and keeps no share for levels inside it. It used the share
 below, and the chip may take the rest, from its bumps to the feed points.
 
-.. list-table:: Power and static IR drop, run record "Release 1.0 sign-off"
+.. list-table:: Power and static IR drop, run record "Release 1.1 sign-off"
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - Feed points
-     - 363
-     - 363
+     - 364
+     - 362
    * - Worst drop in the block
-     - 0.75 mV (0.063%)
-     - 0.59 mV (0.049%)
+     - 0.94 mV (0.078%)
+     - 1.33 mV (0.111%)
    * - Share of the 36 mV budget
-     - 2.1%
-     - 1.6%
+     - 2.6%
+     - 3.7%
    * - Left to the chip
-     - 35.2 mV
-     - 35.4 mV
+     - 35.1 mV
+     - 34.7 mV
    * - Worst point
-     - ``clkbuf_4_2__f_clk`` (buf_16) at (744.24, 420.09) um
-     - ``clkbuf_2_1_0_clk`` (buf_16) at (1570.80, 1110.93) um
+     - ``clkbuf_leaf_135_clk`` (buf_8) at (1544.12, 1220.49) um
+     - ``clkbuf_2_0__f__00877_`` (buf_4) at (1576.68, 1217.54) um
    * - Power of the block, typical corner, sustained workload
-     - 41.8 mW, of which 11.4 mW in the memories
+     - 42.9 mW, of which 10.8 mW in the memories
      -
 
 The power comes from activity without cell delays, so glitch power is left out. The figures stop at the
@@ -152,7 +154,7 @@ balances its tree on the insertion that the timing models give (their clock tree
 without the 5% derates. Sign-off measures the mean clock arrival at the port registers, from which every port
 budget counts, and their skew about that mean.
 
-.. list-table:: Clock tree, run record "Release 1.0 sign-off"
+.. list-table:: Clock tree, run record "Release 1.1 sign-off"
    :header-rows: 1
 
    * - Figure
@@ -161,34 +163,34 @@ budget counts, and their skew about that mean.
      - Fast
      - Budget
    * - ``clk`` insertion, latest sink
-     - 1.817 ns
-     - 1.177 ns
-     - 0.831 ns
+     - 2.389 ns
+     - 1.522 ns
+     - 1.014 ns
      - 2.7 ns
    * - ``clk`` earliest sink (a memory clock pin)
-     - 1.529 ns
-     - 0.994 ns
-     - 0.686 ns
+     - 1.860 ns
+     - 1.186 ns
+     - 0.799 ns
      -
    * - ``clk`` skew, memories included
-     - 0.288 ns
-     - 0.184 ns
-     - 0.145 ns
+     - 0.530 ns
+     - 0.335 ns
+     - 0.214 ns
      - 0.6 ns
-   * - ``clk`` mean arrival at the 1,246 port registers
-     - 1.695 ns
-     - 1.102 ns
-     - 0.755 ns
+   * - ``clk`` mean arrival at the 1,244 port registers
+     - 2.101 ns
+     - 1.333 ns
+     - 0.886 ns
      -
    * - ``clk`` port registers, largest offset from the mean
-     - 0.087 ns
-     - 0.057 ns
-     - 0.037 ns
+     - 0.140 ns
+     - 0.098 ns
+     - 0.091 ns
      -
    * - ``pclk`` mean arrival at the 79 port registers
-     - 0.544 ns
-     - 0.355 ns
-     - 0.249 ns
+     - 0.659 ns
+     - 0.420 ns
+     - 0.286 ns
      -
 
 ``pclk`` (50 MHz) is asynchronous to ``clk`` and only clocks the APB bridge. It needs no balancing against
@@ -248,7 +250,7 @@ maximum input delay holds the budget plus the reference's late arrival, and a mi
 A maximum output delay holds the budget less the reference's early arrival, and a minimum one the late
 arrival taken from 0 ns, and both also lose the common clock path that the analysis credits between the
 port's register and the reference. At the slow corner, for example, an FEQ
-input's delay for setup is the 3.9 ns budget plus the late arrival of a register near the mean of 1.695 ns,
+input's delay for setup is the 3.9 ns budget plus the late arrival of a register near the mean of 2.101 ns,
 with its 5% derate. ``make views-check`` times the final layout with both sets of constraints and fails
 when the worst slack of any port, setup or hold, differs by more than 1 ps.
 
@@ -301,21 +303,21 @@ launched. No test protocol or scan DEF is delivered, and an ATPG tool traces the
 timed. The memories' BIST inputs are tied inactive, and the memories are tested through the APB memory
 window.
 
-.. list-table:: Scan chains, run record "Release 1.0 sign-off"
+.. list-table:: Scan chains, run record "Release 1.1 sign-off"
    :header-rows: 1
 
    * - Chains
      - Flip-flops each
      - Notes
-   * - 0 and 1
-     - 936
-     - Chain 1 starts with the ``pclk`` flip-flops and the lockup latch.
-   * - 2 to 7
-     - 935
+   * - 0 to 6
+     - 918
+     - Chain 5 starts with the ``pclk`` flip-flops and the lockup latch.
+   * - 7
+     - 917
      -
    * - All 8
-     - 7,482
-     - No chain inverts its data. Our scan-shift check shifted 2,824 cycles through every chain with no
+     - 7,343
+     - No chain inverts its data. Our scan-shift check shifted 2,770 cycles through every chain with no
        wrong or unknown bit.
 
 Hand-off views
@@ -327,7 +329,7 @@ synthesis to the GDS, runs the sign-off command and our own checks, and then wri
 needs the trace comparison (``make trace-compare``) to be newer than the final layout and the sky130
 netlist.
 
-.. list-table:: Hand-off views, run record "Release 1.0 sign-off"
+.. list-table:: Hand-off views, run record "Release 1.1 sign-off"
    :header-rows: 1
 
    * - File in build/views/
@@ -351,7 +353,7 @@ netlist.
    * - ``nse_synth.v``
      - Synthesized netlist
      - ``make synth``
-     - 43,810 cells, equal to the RTL with 135 of 25,142 compare points on random simulation only, and the
+     - 34,690 cells, equal to the RTL with 135 of 24,725 compare points on random simulation only, and the
        gate-level bench in the release run
    * - ``nse_slow_1p08V_125C.lib``, ``nse_typ_1p20V_25C.lib``, ``nse_fast_1p32V_m40C.lib``
      - Timing models of the functional mode, one a corner, without input drivers
@@ -374,7 +376,7 @@ netlist.
    * - ``sky130/nse.v``
      - Synthesized sky130 reference netlist
      - ``make synth-sky130``
-     - Setup slack +1.092 ns at 80 MHz in the release run, an estimate because the SRAM paths rest
+     - Setup slack +1.174 ns at 80 MHz in the release run, an estimate because the SRAM paths rest
        on typical-only memory views
    * - ``sky130/trace_compare.log``, ``sky130/workload_sky130.log``, ``sky130/workload_ihp.log``
      - Output traces of the sky130 and final IHP netlists on the sustained workload, and their comparison
@@ -386,17 +388,17 @@ netlist.
      - ``make views``
      -
 
-The release run (run record "Release 1.0 sign-off") wrote the views from its final DEF and passed both of
+The release run (run record "Release 1.1 sign-off") wrote the views from its final DEF and passed both of
 their checks. At the slow corner the standalone constraints gave all 887 port slacks of the functional mode
 and all 888 of the shift mode within 0.051 ps of the project's constraints. The abstract held the outline
-(2,529.6 x 1,704.78 um) and all 451 pins of the final DEF, with obstructions on Metal1 to Metal5 and
+(2,463.84 x 1,663.2 um) and all 451 pins of the final DEF, with obstructions on Metal1 to Metal5 and
 TopMetal1. The three timing models matched the block's setup and hold to within 0.05 ps, and clock to output
-to within 25.5 ps (``apb_prdata[10]`` at the slow corner).
+to within 24.1 ps (``cov_data[50]`` at the slow corner).
 
 Each timing model is written in a session with only its corner loaded, from the project's functional
 constraints without their input drivers. It gives setup and hold with the block's derates and clock to output
 without them, which a chip's analysis applies to the model's delay arcs. ``make views-check`` also fails on
-any arc that the block times and the model lacks. The model gives arcs for the resets and for ``scan_in[1]``
+any arc that the block times and the model lacks. The model gives arcs for the resets and for ``scan_in[5]``
 against ``pclk``, which the constraints bound by a maximum delay or leave out, and these are listed but not
 compared. ``make test-views-sdc`` and ``make test-views-check`` show both checks failing on a port delay moved
 by 0.5 ns, on a pin moved to another edge, and on a setup arc raised by 10 ns.

@@ -450,14 +450,15 @@ Floorplan
 ---------
 
 The floorplan script sizes the core from the synthesized netlist. It counts each flip-flop at the size of
-the scan flip-flop that replaces it, which gives 814,377 um2 of cells, and adds 3% for the buffers and ties
-that placement inserts, so 838,808 um2. The nine memories (784.48 x 191.34 um each) take 1,350,922 um2. At
-the 53% starting utilization the core needs (838,808 + 1,350,922) / 0.53 = 4,131,566 um2, and at 1.5:1,
-snapped to the 0.48 um site and the 3.78 um row, it is 2,489.28 x 1,659.42 um. The ring is a whole number of
-sites and rows of at least 20 um (20.16 and 22.68 um), so the die is 2,529.60 x 1,704.78 um, or 4,312,411 um2
-against the goal of at most 4,340,000 um2. Each memory has all its signal pins on one long edge, and Metal1
-to Metal4 are blocked over it. Pin edges face the logic channels, and the other edges face each other, the
-die edge, or logic that has no business with them.
+the scan flip-flop that replaces it, which gives 724,764 um2 of cells, and the nine memories (784.48 x
+191.34 um each) take 1,350,922 um2. At the 53% starting utilization the core needs (724,764 + 1,350,922) /
+0.53 = 3,916,389 um2, and at 1.5:1, snapped to the 0.48 um site and the 3.78 um row, it is 2,423.52 x
+1,617.84 um. The ring is a whole number of sites and rows of at least 20 um (20.16 and 22.68 um), so the die
+is 2,463.84 x 1,663.20 um, or 4,097,858 um2 against the goal of at most 4,100,000 um2. Nothing is added for
+the ties and buffers that placement inserts, because the goal is derived without them, so the placed design
+reads about 54.7%. Each memory has all its signal pins on one long edge, and Metal1 to Metal4 are blocked over
+it. Pin edges face the logic channels, and the other edges face each other, the die edge, or logic that has no
+business with them.
 
 The eight power and covariance memories form two columns against the east side, 20 um from the core edge
 and 160 um apart. Their bands are placed from the north edge down, each position snapped to the rows, and the
@@ -473,47 +474,59 @@ coordinates from the die origin).
      - Contents
      - Memory pins
    * - North band
-     - 1,470.42 to 1,661.76
+     - 1,428.84 to 1,620.18
      - 191.34
      - power 0, power 1
      - south
    * - Channel A
-     - 1,219.50 to 1,470.42
+     - 1,177.92 to 1,428.84
      - 250.92
-     - power update, monitor, proposal FIFO, swap pins at its east end
+     - power update, monitor's judge and thresholds, power memory ports, swap pins at its east end
      -
    * - Band 2
-     - 1,028.16 to 1,219.50
+     - 986.58 to 1,177.92
      - 191.34
      - power 2, power 3
      - north
    * - Band 3, back to back with band 2
-     - 827.82 to 1,019.16
+     - 786.24 to 977.58
      - 191.34
      - covariance 0, covariance 1
      - south
    * - Channel B
-     - 546.66 to 827.82
+     - 505.08 to 786.24
      - 281.16
-     - partial sums, averager, export FIFO, export pins at its east end
+     - averager, register file, proposal FIFO, export FIFO, export pins at its east end
      -
    * - Band 4
-     - 355.32 to 546.66
+     - 313.74 to 505.08
      - 191.34
      - covariance 2, covariance 3
      - north
    * - South region
-     - 22.68 to 355.32
-     - 332.64
+     - 22.68 to 313.74
+     - 291.06
      - partial sums, APB bridge, memory control, APB and scan pins
      -
 
-The west column runs from x 760.32 to 1,544.80 um and the east column from 1,704.96 to 2,489.44 um, so
-the gap between them is 160.16 um and the region west of the columns is 740 um wide. There the tone table
-stands upright at the north end against the west edge with its pins east, and the input register, slicers,
-lanes, registers and part of the monitor fill the rest. FEQ pins take the west edge below the tone table,
-with the tone index at their north end. Products run east into channel B and powers north-east into
-channel A.
+The channel heights come from what each channel holds. Channel A holds the cells that the placement script
+binds to its region: the power update (3,413 cells at synthesis), the monitor's judge and the 464 threshold
+registers with their logic cones, 106,327 um2 in all. At 50% over the 166 um between the two port bands the
+region is 1,279 um long, centred on the column gap, which leaves the rest of the channel's 1,729 um for
+other cells. Each power memory's port takes a 40 um band along its pin edge (107 read and write registers,
+about 11,000 um2 with their select logic), so channel A is 166 + 2 x 40 = 246 um, 250.92 um on the rows.
+Channel B holds the averager (5,283 cells, about 91,000 um2), the four covariance ports (about 28,000 um2),
+the rest of the register file and the proposal FIFO (about 100,000 um2), 45% of its 281 x 1,729 um. Both
+heights are those of release 1.0, which the new counts confirm. A channel A of 280 or 300 um with the FIFO
+bound at its east end overflowed the global routes more (run record "Area recovery"). The south region takes
+the remaining 291 um, above its minimum of 150 um.
+
+The west column runs from x 694.56 to 1,479.04 um and the east column from 1,639.20 to 2,423.68 um, so the
+gap between them is 160.16 um and the region west of the columns is 674.40 um wide, what the core width
+leaves beside the two columns and the gap. There the tone table stands upright at the north end against the
+west edge with its pins east, and the input register, slicers (4,328 cells), lanes (6,819) and most of the
+partial sums (4,977) fill the rest. FEQ pins take the west edge below the tone table, with the tone index at
+their north end. Products run east into channel B and powers north-east into channel A.
 
 The gap is the only way north and south for wires between the east column's channels, because Metal5, the
 one layer free over a memory, runs east and west. The plan's 40 um gap was oversubscribed two to three
@@ -521,13 +534,21 @@ times and the router's detours set the block's margin, so it was widened to 160 
 and the power update's setup class"). A soft blockage keeps logic out of the gap beside the memories,
 while clock and repair buffers may still use it.
 
+The region is built by flow/regions.tcl from the power memories' pin edges. It takes every register of the
+power update, of the monitor but for its FIFO, and the threshold registers, and adds the clock gate and the
+logic cone in front of each, back to the first register, memory or port. The region is not exclusive, so
+other cells may share channel A. The floorplan check confirms on the placed design that every bound cell
+lies inside it and that every read and write register of a power memory's port lies within 100 um of its
+pins (at most 37 um in the final layout).
+
 .. figure:: placement_units.png
    :width: 100%
 
    Placed cells of the final layout by unit, drawn by ``make placement-picture-doc`` (scripts
-   placement_units.py and placement_picture.py) from build/flow/3_place.def. The power update of
-   memories 0, 2 and 3 sits in channel B, where the lanes' powers and its wide sums pull it, and reaches
-   its memories through the gap.
+   placement_units.py and placement_picture.py) from build/flow/3_place.def. The power update, the
+   monitor's judge and the register file's thresholds sit in channel A between the power memories' pins.
+   The proposal FIFO sits at the east end of channel B and reaches the swap pins through the strip east of
+   the memory columns.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps north-south over the whole
 block as the supply pins, and Metal5 straps east-west over each memory that cross its Metal4 supply pins.
@@ -535,8 +556,8 @@ TopMetal2 is left to the chip.
 
 The clock pin sits on the south edge below the gap between the memory columns. A spine runs north in that
 gap, with branches along channel A, channel B and the south region. Every sink must be reached within 2.7 ns
-at the slow corner. In the release run the latest, a register of the power update, is reached at 1.817 ns
-(run record "Release 1.0 sign-off").
+at the slow corner. In the release run the latest, a read register of power memory 3's port, is reached at
+2.389 ns (run record "Release 1.1 sign-off").
 
 Budgets
 -------
@@ -597,19 +618,17 @@ built all eight lines side by side (section "Cells by unit").
 
 Release 1.1 shares both units over the slot. Its planned size is 34,000 synthesized cells, which replaces the
 estimate, and the goal of the locked limits holds the count to at most 36,000. The sign-off command allows
-1.5 times the plan, but the goal is the tighter bound. Sign-off synthesis of release 1.1 gives 34,699 cells.
+1.5 times the plan, but the goal is the tighter bound. Sign-off counts 34,690 cells in the synthesized
+netlist of release 1.1 (34,699 with the nine memories, as the synthesis report counts them).
 The kit has no full-adder cell, so adders cost four to five cells a bit. LANES is set within 3 to 6 to the
 value whose placed count comes nearest 31,000, and the counts are kept in the run records.
 
-The outline follows from the size. Release 1.0's synthesized cells take 814,377 um2 when each flip-flop is
-counted at the size of the scan flip-flop that replaces it, and the nine memories take 1,350,922 um2. At the
-53% start they need a core of 4.09 mm2, about 2,476 x 1,650 um at 1.5:1, and with a 20 um ring a die of about
-2,516 x 1,690 um (4,252,000 um2). Release 1.0's limits held the die to at most 4,340,000 um2, which kept one
-point of utilization in hand (4,332,000 um2 at 52%). In its release run from a clean checkout the die is
-2,529.60 x 1,704.78 um, or 4,312,411 um2. Its core is sized for 3% more cells than synthesis gives, because
-placement adds buffers and ties (run record "Core sized for part of the placement growth"). The limits of
-release 1.1 hold the die to at most 4,100,000 um2, the 53% outline of about 35,500 synthesized cells with the
-nine memories.
+The outline follows from the size, as section "Floorplan" derives it. Release 1.0's 43,810 cells took
+814,377 um2 with each flip-flop counted at the size of its scan twin, and its core was sized for 3% more,
+for the buffers and ties of placement, which gave a die of 2,529.60 x 1,704.78 um (4,312,411 um2) against
+its limit of 4,340,000 um2. Release 1.1's cells take 724,764 um2. The limits hold its die to at most
+4,100,000 um2, the 53% outline with no allowance for placement, and the die is 2,463.84 x 1,663.20 um
+(4,097,858 um2).
 
 Cells by unit
 ~~~~~~~~~~~~~

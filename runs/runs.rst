@@ -180,6 +180,31 @@ stands in the sign-off table below.
      - 0
      - 2,269,295
 
+   * - area_recovery, release 1.1 netlist, release 1.0 settings
+     - global route
+     - -2.017
+     - -433.997
+     - 0.100
+     - 4,516
+     -
+     -
+   * - area_recovery, no allowance, thresholds bound, port bands
+     - global route
+     - 0.731
+     - 0.000
+     - 0.092
+     - 1,374
+     -
+     -
+   * - area_recovery, chain end fixed, second ECO pass (kept)
+     - routed ECO
+     - 0.267
+     - 0.000
+     - 0.105
+     - 2,400
+     - 0
+     - 2,208,442
+
 Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
 record gives it:
 
@@ -256,3 +281,18 @@ record gives it:
      - 0.098
      - passed
      - 4,312,411
+   * - area_recovery, chain end fixed, one ECO pass
+     - 0.353
+     - 0.068
+     - 1 slew pin over
+     - 4,097,858
+   * - area_recovery, second ECO pass (kept)
+     - 0.353
+     - 0.068
+     - passed
+     - 4,097,858
+   * - release_1_1, commit 48d0a72, release bars
+     - 0.353
+     - 0.068
+     - passed
+     - 4,097,858
