@@ -13,7 +13,12 @@ memory's port gained a write register with the word and half, and two banks of s
 by a parity that travels with the vector. The monitor judges one memory's pair of lines a cycle. The locked
 bench passes all twelve runs, and the sustained workload against release 1.0's RTL (``make r12-compare``)
 gives 5,432 export words equal cycle for cycle and 7,256 proposals and 148 APB transfer ends equal as lists.
-7,220 of the proposals arrive two cycles earlier than in release 1.0 and 36 one cycle earlier.
+7,220 of the proposals arrive two cycles earlier than in release 1.0 and 36 one cycle earlier. At six lanes
+under a steady stream (``make lanes-six``, seeds 1 to 3), 1,571 vectors arrive every 6 cycles, ten test
+writes and nine or ten test reads of each power memory complete within 10 pclk cycles, and every power word,
+export word and proposal equals the reference model. The same run fails on release 1.0 edited to a six-edge
+busy window (a test write still open after 400 pclk cycles) and to a write-back into the next vector's word
+(a wrong power on line 6), which are the faults of review rows R11 and R10.
 
 .. list-table:: Cells by unit, hierarchy-kept synthesis (``make size-by-unit``)
    :header-rows: 1
