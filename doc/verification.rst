@@ -349,18 +349,28 @@ Not covered
   free the vector from which a change takes effect.
 * ``scan_en`` stays low, and ``test_mode`` is high only in the last random run, which makes no APB transfer
   while the core is in reset. Scan is checked by its own shift simulation.
-* Two mutants survive in the sign-off draw of release 1.1 (``signoff run --only
-  lock,design,bench,coverage,mutants`` on commit ``16ab5ee``), because no port of the built design can show
-  them. With ``~finish`` stuck at 1 in the input stage's sum write, a group's last tone also writes its total
-  into the running sums. The group rules close the sum at that tone, so the next vector that adds to the sums
-  restarts them, and a ``hold`` vector leaves them alone. The input stage is unchanged since release 1.0,
-  where the same mutant survived. The second inverts the slot timer's tap in the load enable of
-  side-information bank 1, so the bank reloads from the input stage in every cycle in which the parity tap
-  reads 1 and no vector is at its bank step. At three lanes this only moves a vector's load of bank 1 from
-  edge R - 1 to R - 2, where the input stage already holds the same vector, and the next reload comes no
-  sooner than the vector's edge R + 12, well after its last step at R + 7. Only k_pow could then differ, and
-  the bench changes it only between stretches of traffic. At six lanes under a steady stream the reload falls
-  in the cycle of memory 3's write register and judgement, so every second vector writes its lines 6 and 7
-  to the next vector's tone, and ``make lanes-six`` fails on it with 1,295 failures and the assertion
-  ``write_to_word_read``. The RTL is correct as it stands, so we leave the design as it is. In release 1.0 the
-  other survivor was the averager's snapshot busy flag stuck at 0, which is not among this draw's survivors.
+* Three mutants survive in the sign-off draw of the release run of release 1.1 (commit ``46b4870``, run
+  record "Release 1.1 sign-off"), and the same three in CI's draw on that commit, because no port of the
+  built design can show them. An earlier draw (``signoff run --only lock,design,bench,coverage,mutants`` on
+  commit ``16ab5ee``) listed only the second and third. Its list of mutants was not kept, so whether the
+  snapshot mutant was drawn there and caught is not known.
+
+  With the averager's snapshot busy flag stuck at 0, the input stage holds back a group's last tone only
+  while the export FIFO holds a word. The snapshot is busy with that FIFO empty only until the group's first
+  word arrives, 8 cycles after the group's last tone, and the next complete group reaches its fifteenth tone
+  no sooner than 14 slots later. The averager and the input stage are unchanged since release 1.0, where the
+  same mutant survived for the same reason.
+
+  With ``~finish`` stuck at 1 in the input stage's sum write, a group's last tone also writes its total into
+  the running sums. The group rules close the sum at that tone, so the next vector that adds to the sums
+  restarts them, and a ``hold`` vector leaves them alone. This mutant also survived in release 1.0.
+
+  The third inverts the slot timer's tap in the load enable of side-information bank 1, so the bank reloads
+  from the input stage in every cycle in which the parity tap reads 1 and no vector is at its bank step. At
+  three lanes this only moves a vector's load of bank 1 from edge R - 1 to R - 2, where the input stage
+  already holds the same vector, and the next reload comes no sooner than the vector's edge R + 12, well
+  after its last step at R + 7. Only k_pow could then differ, and the bench changes it only between
+  stretches of traffic. At six lanes under a steady stream the reload falls in the cycle of memory 3's write
+  register and judgement, so every second vector writes its lines 6 and 7 to the next vector's tone, and
+  ``make lanes-six`` fails on it with 1,295 failures and the assertion ``write_to_word_read``. The RTL is
+  correct as it stands, so we leave the design as it is.

@@ -296,3 +296,8 @@ record gives it:
      - 0.068
      - passed
      - 4,097,858
+   * - release_1_1, commit 46b4870, release bars, SIGNOFF PASS
+     - 0.353
+     - 0.068
+     - passed
+     - 4,097,858
