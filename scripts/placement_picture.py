@@ -96,11 +96,12 @@ def main():
         top.shapes(layers[group]).insert(box(x, y, x + width, y + height))
     top.shapes(outline).insert(box(*die))
 
-    # legend below the die, title above
+    # legend below the die, title above, for the units that the layout has
     columns = 3
     pitch_x = (die[2] - die[0]) / columns
     pitch_y = 48.0
-    for index, name in enumerate(names):
+    shown = [name for name in names if counts[name] > 0]
+    for index, name in enumerate(shown):
         x = die[0] + (index // 6) * pitch_x
         y = die[1] - 70.0 - (index % 6) * pitch_y
         top.shapes(layers[name]).insert(box(x, y - 15, x + 30, y + 15))
