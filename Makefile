@@ -15,6 +15,32 @@ STAMP := scripts/stamp.sh
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SKY130_FILES := $(subst rtl/tech/ihp/,rtl/tech/sky130/,$(DESIGN_FILES))
 
+# The level that sign-off, the checks and the views judge: release 1.1 as built (nse) or
+# its ECO, release 1.2 (nse_eco). Both build from the same frozen sources.
+LEVEL ?= nse
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
+ifeq ($(LEVEL),nse)
+LEVEL_CONFIG := signoff/nse.toml
+LEVEL_DESIGN := design.json
+LEVEL_FINAL := $(BUILD)/flow/nse_final
+LEVEL_SYNTH_NETLIST := $(BUILD)/synth/nse.v
+LEVEL_SKY130_NETLIST := $(BUILD)/sky130/nse.v
+LEVEL_CHECKS := $(BUILD)/checks
+LEVEL_TRACE_TESTS :=
+else ifeq ($(LEVEL),nse_eco)
+LEVEL_CONFIG := signoff/nse_eco.toml
+LEVEL_DESIGN := eco/design.json
+LEVEL_FINAL := $(BUILD)/eco/flow/nse_eco_final
+LEVEL_SYNTH_NETLIST := $(BUILD)/eco/synth/nse.v
+LEVEL_SKY130_NETLIST := $(BUILD)/eco/sky130/nse.v
+LEVEL_CHECKS := $(BUILD)/eco/checks
+LEVEL_TRACE_TESTS := swapenable
+else
+$(error LEVEL is nse or nse_eco, not $(LEVEL))
+endif
+LEVEL_DESIGN_FILES := $(call design_list,$(LEVEL_DESIGN),["files"])
+LEVEL_BENCH_FILES := $(call design_list,$(LEVEL_DESIGN),["bench"]["files"])
+
 .PHONY: all kit synth synth-sky130 sky130-timing test-sky130-timing test-sram-wrappers size-by-unit test-size-by-unit \
   equiv early lock ci FORCE
 all: synth
@@ -87,15 +113,16 @@ $(SKY130_NETLIST): $(STAMPS)/synth_sky130.sum
 	cat $(SKY130_DIR)/summary.txt
 
 # sky130 timing at 80 MHz; memory paths are estimates on the typical-only view
-SKY130_TIMING = SKY130_KIT=$(KIT_SKY130)/kit.tcl SKY130_NETLIST=$(SKY130_NETLIST) \
+SKY130_TIMING = SKY130_KIT=$(KIT_SKY130)/kit.tcl SKY130_NETLIST=$(LEVEL_SKY130_NETLIST) \
   sta -no_init -no_splash -exit scripts/sky130_timing.tcl
+SKY130_TIMING_DIR = $(dir $(LEVEL_SKY130_NETLIST))
 
-sky130-timing: $(SKY130_NETLIST)
-	SKY130_SDC=$(SKY130_SDC) SKY130_REPORT=$(SKY130_DIR)/timing.txt $(SKY130_TIMING)
+sky130-timing: $(LEVEL_SKY130_NETLIST)
+	SKY130_SDC=$(SKY130_SDC) SKY130_REPORT=$(SKY130_TIMING_DIR)timing.txt $(SKY130_TIMING)
 
 # the same check on a clock that the netlist can't meet must fail
-test-sky130-timing: $(SKY130_NETLIST)
-	if SKY130_SDC=tests/cases/sky130_short_period.sdc SKY130_REPORT=$(SKY130_DIR)/timing_short.txt $(SKY130_TIMING); then \
+test-sky130-timing: $(LEVEL_SKY130_NETLIST)
+	if SKY130_SDC=tests/cases/sky130_short_period.sdc SKY130_REPORT=$(SKY130_TIMING_DIR)timing_short.txt $(SKY130_TIMING); then \
 	  echo "test-sky130-timing: the check passed a 6 ns clock"; exit 1; \
 	fi
 	echo "test-sky130-timing: the check failed the 6 ns clock, as it must"
@@ -151,7 +178,7 @@ equiv: $(EQUIV_NETLIST)
 	  $(KIT_IHP_SLOW_CELL_LIB) $(KIT_IHP_SLOW_MACRO_LIB)
 
 # sign-off
-SIGNOFF_CONFIG := signoff/nse.toml
+SIGNOFF_CONFIG := $(LEVEL_CONFIG)
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
@@ -172,6 +199,9 @@ FLOW_BUILD := $(BUILD)/flow$(TRIAL)
 FLOW_NETLIST := $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include flow/swap.mk
+-include eco/bench.mk
 -include scripts/signoff.mk
 
 # CI steps on the placed layout, after the flow's folders are known

@@ -1,10 +1,10 @@
 # The project's own checks beside sign-off, each with a case that it must fail
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(LEVEL_CHECKS)
 CHECK_TIMEOUT ?= 1800
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/settings.tcl \
   timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-FINAL_DEF ?= $(FLOW_BUILD)/nse_final.def
+FINAL_DEF ?= $(LEVEL_FINAL).def
 FINAL_NETLIST := $(CHECKS)/nse_final.v
 IHP_MODELS = $(KIT_IHP_CELL_VERILOG) $(KIT_IHP_MACRO_VERILOG)
 SKY130_MODELS = $(KIT_SKY130_CELL_VERILOG) $(KIT_SKY130_MACRO_VERILOG)
@@ -69,7 +69,7 @@ scan-shift-cut:
 	$(call scan_shift,cut,tests/cases/scan_cut_chain.tcl)
 
 # control outputs after reset, on the RTL and on the synthesized netlist
-RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_NETLIST ?= $(LEVEL_SYNTH_NETLIST)
 RESET_X_DIR := $(CHECKS)/reset_x
 
 # $(1) run name, $(2) simulation command, $(3) design files
@@ -88,7 +88,7 @@ define reset_x
 endef
 
 reset-x: $(KIT_IHP)/kit.mk
-	$(call reset_x,rtl,$(SIM_CHECK),$(DESIGN_FILES))
+	$(call reset_x,rtl,$(SIM_CHECK),$(LEVEL_DESIGN_FILES))
 	$(call reset_x,netlist,$(SIM_GATES),$(RESET_X_NETLIST))
 
 # The check must fail on a netlist whose cov_valid register has lost its data input.
@@ -114,6 +114,7 @@ reset-x-open-input:
 # parasitics when they are newer than the layout.
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))))
 CLOCK_DIR := $(CHECKS)/clock
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_INSERTION_NS ?= 2.7
 CLOCK_SKEW_NS ?= 0.6
 CLOCK_CORNERS ?= slow typ fast
@@ -128,7 +129,7 @@ define clock_tree
 	@failed=0; \
 	for corner in $(2); do \
 	  name=$$(sed -n "s/^set kit($$corner,corner) //p" $(KIT_IHP)/kit.tcl); \
-	  spef=$$(ls -t $(BUILD)/signoff*/*/parasitics/$$name.spef $(BUILD)/signoff*/parasitics/$$name.spef 2>/dev/null | head -1 || true); \
+	  spef=$$(ls -t $(CLOCK_PARASITICS)/$$name.spef 2>/dev/null | head -1 || true); \
 	  if [ -n "$$spef" ] && [ "$$spef" -ot "$(CLOCK_DEF)" ]; then spef=; fi; \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(3) \
 	    $(CLOCK_TCL) > $(CLOCK_DIR)/$(1)_$$corner.log 2>&1 \
@@ -180,8 +181,26 @@ define utilization
 	fi
 endef
 
+ifeq ($(LEVEL),nse)
 utilization:
 	$(call utilization,placed,)
+else
+# An ECO places nothing anew, so its final layout is held within 0.1 point of the final
+# layout that it started from, whose placement the check above judged.
+UTILIZATION_DEF := $(FINAL_DEF)
+UTILIZATION_BASE_DEF ?= $(BUILD)/flow/nse_final.def
+UTILIZATION_TOLERANCE := 0.001
+
+utilization:
+	$(call need,utilization,$(UTILIZATION_BASE_DEF))
+	@mkdir -p $(UTILIZATION_DIR)
+	@UTILIZATION_DEF=$(UTILIZATION_BASE_DEF) UTILIZATION_TOLERANCE=1 $(CHECK_OPENROAD) scripts/utilization.tcl \
+	  > $(UTILIZATION_DIR)/base.log 2>&1 || { tail -5 $(UTILIZATION_DIR)/base.log; echo "FAIL utilization: $(UTILIZATION_BASE_DEF) not read"; exit 1; }
+	@awk '/^FIGURE placed_utilization_pct/ { print $$3 / 100; found = 1 } END { exit !found }' $(UTILIZATION_DIR)/base.log \
+	  > $(UTILIZATION_DIR)/base.txt || { echo "FAIL utilization: no figure for $(UTILIZATION_BASE_DEF)"; exit 1; }
+	@echo "utilization: $(UTILIZATION_BASE_DEF) $$(cat $(UTILIZATION_DIR)/base.txt)"
+	$(call utilization,eco,$$(cat $(UTILIZATION_DIR)/base.txt))
+endif
 
 # The check must fail a start of 60%.
 test-utilization:
@@ -202,16 +221,16 @@ utilization-high:
 # outputs are left out, since only the IHP layout connects them. The IHP netlist is the
 # final layout's once it exists and the synthesized one until then, so both runs are
 # redone each time.
-TRACE_IHP_NETLIST ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(SYNTH_NETLIST))
+TRACE_IHP_NETLIST ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(LEVEL_SYNTH_NETLIST))
 TRACE_DIR := $(CHECKS)/trace
 TRACE_LEAST_CYCLES ?= 10000
-TRACE_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(BENCH_FILES)
+TRACE_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(LEVEL_BENCH_FILES)
 
-$(TRACE_DIR)/sky130.trace: $(SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
-	$(call need,trace_compare,$(SKY130_NETLIST))
+$(TRACE_DIR)/sky130.trace: $(LEVEL_SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
+	$(call need,trace_compare,$(LEVEL_SKY130_NETLIST))
 	@mkdir -p $(TRACE_DIR)
-	@echo "Workload on $(SKY130_NETLIST)"
-	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb -DUNIT_DELAY= +trace=$@ $(TRACE_RUN) $(SKY130_NETLIST) $(SKY130_MODELS) \
+	@echo "Workload on $(LEVEL_SKY130_NETLIST)"
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb -DUNIT_DELAY= +trace=$@ $(TRACE_RUN) $(LEVEL_SKY130_NETLIST) $(SKY130_MODELS) \
 	  2>&1 | grep -Ev '^ *[0-9]+ (Reading|Writing) ' > $(TRACE_DIR)/sky130.log \
 	  || { tail -5 $(TRACE_DIR)/sky130.log; echo "FAIL trace_compare: the sky130 run failed"; rm -f $@; exit 1; }
 
@@ -230,7 +249,33 @@ $(FINAL_NETLIST): FORCE
 	  > $@.log 2>&1 || { tail -5 $@.log; echo "FAIL trace_compare: no netlist written from $(FINAL_DEF)"; exit 1; }
 
 trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace
-	@tclsh scripts/trace_compare.tcl $^ $(TRACE_LEAST_CYCLES) | tee $(TRACE_DIR)/compare.log
+	@tclsh scripts/trace_compare.tcl $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace $(TRACE_LEAST_CYCLES) | tee $(TRACE_DIR)/compare.log
+
+# Further tests of the level's bench, each traced on both netlists and compared
+TRACE_EXTRA_LEAST_CYCLES ?= 1000
+TRACE_EXTRA := $(foreach test,$(LEVEL_TRACE_TESTS),$(TRACE_DIR)/compare_$(test).log)
+
+$(TRACE_DIR)/sky130_%.trace: $(LEVEL_SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
+	$(call need,trace_compare,$(LEVEL_SKY130_NETLIST))
+	@mkdir -p $(TRACE_DIR)
+	@echo "Test $* on $(LEVEL_SKY130_NETLIST)"
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb -DUNIT_DELAY= +trace=$@ +test=$* +seed=$(SIM_SEED) scripts/trace_tb.sv \
+	  $(LEVEL_BENCH_FILES) $(LEVEL_SKY130_NETLIST) $(SKY130_MODELS) 2>&1 | grep -Ev '^ *[0-9]+ (Reading|Writing) ' \
+	  > $(TRACE_DIR)/sky130_$*.log || { tail -5 $(TRACE_DIR)/sky130_$*.log; echo "FAIL trace_compare: the sky130 run of $* failed"; rm -f $@; exit 1; }
+
+$(TRACE_DIR)/ihp_%.trace: $(filter $(FINAL_NETLIST),$(TRACE_IHP_NETLIST)) $(KIT_IHP)/kit.mk FORCE
+	$(call need,trace_compare,$(TRACE_IHP_NETLIST))
+	@mkdir -p $(TRACE_DIR)
+	@echo "Test $* on $(TRACE_IHP_NETLIST)"
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb +trace=$@ +test=$* +seed=$(SIM_SEED) scripts/trace_tb.sv \
+	  $(LEVEL_BENCH_FILES) $(TRACE_IHP_NETLIST) $(IHP_MODELS) > $(TRACE_DIR)/ihp_$*.log 2>&1 \
+	  || { tail -5 $(TRACE_DIR)/ihp_$*.log; echo "FAIL trace_compare: the IHP run of $* failed"; rm -f $@; exit 1; }
+
+$(TRACE_DIR)/compare_%.log: $(TRACE_DIR)/sky130_%.trace $(TRACE_DIR)/ihp_%.trace
+	@tclsh scripts/trace_compare.tcl $^ $(TRACE_EXTRA_LEAST_CYCLES) | tee $@.new
+	@mv $@.new $@
+
+trace-compare: $(TRACE_EXTRA)
 
 # The comparison must fail on a trace with one bit flipped.
 test-trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace

@@ -1,34 +1,46 @@
 # Sign-off from a clean checkout, IR-drop feed points and the hand-off views
 
-SIGNOFF_FINAL_DEF := $(FLOW_BUILD)/nse_final.def
-SIGNOFF_FINAL_GDS := $(FLOW_BUILD)/nse_final.gds
-INTEGRATION := $(BUILD)/integration
+SIGNOFF_FINAL_DEF := $(LEVEL_FINAL).def
+SIGNOFF_FINAL_GDS := $(LEVEL_FINAL).gds
+INTEGRATION := $(BUILD)/integration/$(LEVEL)
 SIGNOFF_TCL = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/settings.tcl $(PNR) $(PNR_FLAGS)
 
 .PHONY: signoff layout-all feed-points test-feed-points views views-check test-views-sdc test-views-check
 
 # whole sign-off
 # Every stage is asked for in order, so a clean checkout builds both kits' netlists and
-# the layout to GDS before the command and our own checks judge them.
+# release 1.1's layout to GDS, then the patched copy's netlists and the ECO's layout,
+# before the command and our own checks judge each level.
 layout-all:
 	$(MAKE) --no-print-directory kit synth synth-sky130
 	$(MAKE) --no-print-directory floorplan grid place cts shift-hold grt route eco final
+	$(MAKE) --no-print-directory eco-src eco-synth eco-synth-sky130 eco-layout
 
-# Each step runs even when one before it failed, and the target fails if any did. The
-# command's line holds no make call, so make -n only prints it. A release run passes
-# SIGNOFF_FLAGS=--release.
-SIGNOFF_FAILED := $(INTEGRATION)/signoff.failed
+# Each step runs even when one before it failed, and the target fails if any did. A
+# release run passes SIGNOFF_FLAGS=--release. The hand-off views are release 1.2's.
+SIGNOFF_LEVELS ?= nse nse_eco
+SIGNOFF_FAILED := $(BUILD)/integration/signoff.failed
 SIGNOFF_FLAGS ?=
 
 signoff: layout-all
-	@mkdir -p $(INTEGRATION)
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory feed-points-current || touch $(SIGNOFF_FAILED)
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -k checks || touch $(SIGNOFF_FAILED)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || touch $(SIGNOFF_FAILED); \
+	done
 	@$(MAKE) --no-print-directory views || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: FAILED"; exit 1; fi
 	@echo "signoff: every step passed"
+
+# one level: its feed points, the command and our own checks
+.PHONY: signoff-level
+signoff-level:
+	@echo "Sign-off of $(LEVEL)"
+	@failed=0; \
+	$(MAKE) --no-print-directory feed-points-current || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff-level: $(LEVEL) FAILED"; exit 1; fi
 
 # feed points
 # The chip feeds the block where its TopMetal2 straps cross our TopMetal1 straps: a VDD
@@ -62,7 +74,7 @@ feed-points:
 .PHONY: feed-points-current
 feed-points-current:
 	$(call feed_points,$(SIGNOFF_FINAL_DEF),$(INTEGRATION)/nse_power.toml,$(FEED_PITCH_UM),$(FEED_OFFSET_UM),$(INTEGRATION)/feed_points_final.log)
-	@cmp -s $(INTEGRATION)/nse_power.toml $(FEED_OUTPUT) \
+	@cmp -s <(tail -n +2 $(INTEGRATION)/nse_power.toml) <(tail -n +2 $(FEED_OUTPUT)) \
 	  || { echo "FAIL feed_points: $(FEED_OUTPUT) differs from the points of $(SIGNOFF_FINAL_DEF)"; exit 1; }
 
 # The script must fail on a grid whose straps stop at Metal5, and on chip straps that
@@ -91,7 +103,7 @@ test-feed-points:
 # Each corner's Liberty and SPEF are written in a session of their own, with only that
 # corner loaded, from the functional constraints without their input drivers. The views
 # take the netlists and the trace comparison that the flow and the checks have made.
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views$(if $(filter nse,$(LEVEL)),_nse)
 VIEW_CORNERS ?= slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES ?= func shift
 MODEL_SDC := $(VIEWS)/model_sdc
@@ -99,10 +111,14 @@ VIEW_LOGS := $(VIEWS)/logs
 TRACE_REPORT := $(TRACE_DIR)/compare.log
 
 views:
-	@for file in $(SIGNOFF_FINAL_DEF) $(SIGNOFF_FINAL_GDS) $(SYNTH_NETLIST) $(SKY130_NETLIST) $(TRACE_REPORT); do \
+	@$(MAKE) --no-print-directory views-level LEVEL=nse_eco
+
+.PHONY: views-level
+views-level:
+	@for file in $(SIGNOFF_FINAL_DEF) $(SIGNOFF_FINAL_GDS) $(LEVEL_SYNTH_NETLIST) $(LEVEL_SKY130_NETLIST) $(TRACE_REPORT); do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
 	done
-	@test $(TRACE_REPORT) -nt $(SIGNOFF_FINAL_DEF) -a $(TRACE_REPORT) -nt $(SKY130_NETLIST) \
+	@test $(TRACE_REPORT) -nt $(SIGNOFF_FINAL_DEF) -a $(TRACE_REPORT) -nt $(LEVEL_SKY130_NETLIST) \
 	  || { echo "views: $(TRACE_REPORT) is older than the final layout or the sky130 netlist; run make trace-compare"; exit 1; }
 	@grep -q '^PASS trace_compare' $(TRACE_REPORT) || { echo "views: $(TRACE_REPORT) holds no pass"; exit 1; }
 	rm -rf $(VIEWS)
@@ -110,7 +126,7 @@ views:
 
 # layout, netlists and abstract
 	cp $(SIGNOFF_FINAL_GDS) $(VIEWS)/nse.gds
-	cp $(SYNTH_NETLIST) $(VIEWS)/nse_synth.v
+	cp $(LEVEL_SYNTH_NETLIST) $(VIEWS)/nse_synth.v
 	VIEWS_DEF=$(SIGNOFF_FINAL_DEF) VIEWS_LEF=$(VIEWS)/nse.lef VIEWS_NETLIST=$(VIEWS)/nse.v \
 	  $(SIGNOFF_TCL) scripts/views_abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_LOGS)/abstract.log; exit 1; }
@@ -122,10 +138,13 @@ views:
 	cp --parents $$(cat $(VIEWS)/tech_ihp.f $(VIEWS)/tech_sky130.f) $(VIEWS)/
 
 # sky130 reference and its trace comparison
-	cp $(SKY130_NETLIST) $(VIEWS)/sky130/nse.v
+	cp $(LEVEL_SKY130_NETLIST) $(VIEWS)/sky130/nse.v
 	cp $(TRACE_REPORT) $(VIEWS)/sky130/trace_compare.log
 	cp $(TRACE_DIR)/sky130.log $(VIEWS)/sky130/workload_sky130.log
 	cp $(TRACE_DIR)/ihp.log $(VIEWS)/sky130/workload_ihp.log
+	for test in $(LEVEL_TRACE_TESTS); do \
+	  cp $(TRACE_DIR)/compare_$$test.log $(VIEWS)/sky130/trace_compare_$$test.log; \
+	done
 
 # timing models, parasitics and standalone constraints, a corner at a time
 	for file in $(filter-out $(SKY130_SDC),$(wildcard constraints/nse_*.sdc)); do sed '/^set_driving_cell/d' $$file > $(MODEL_SDC)/$$(basename $$file); done
@@ -203,6 +222,11 @@ views-check: $(VIEW_SDC_CHECKS)
 	    || { tail -5 $(VIEW_LOGS)/port_timing_$$name.log; echo "FAIL views_check: no port timing at $$name"; exit 1; }; \
 	done
 	$(call views_check,$(VIEWS)/nse.lef,)
+ifeq ($(LEVEL),nse_eco)
+	@echo "views_check: the abstract against release 1.1's layout"
+	@python3 scripts/views_check.py --def $(BUILD)/flow/nse_final.def --lef $(VIEWS)/nse.lef \
+	  --obstructions "$(VIEW_OBSTRUCTIONS)" --check-tolerance $(VIEW_CHECK_TOLERANCE_NS) --delay-tolerance $(VIEW_DELAY_TOLERANCE_NS)
+endif
 
 # The slack comparison must fail on a copy whose feq_valid arrives 0.5 ns later.
 test-views-sdc:

@@ -254,7 +254,7 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--obstructions", required=True, help="layers the abstract must obstruct")
 parser.add_argument("--check-tolerance", type=float, required=True, help="setup and hold, ns")
 parser.add_argument("--delay-tolerance", type=float, required=True, help="clock to output, ns")
-parser.add_argument("models", nargs="+", help="LIBERTY=PORT_TIMING, one a corner")
+parser.add_argument("models", nargs="*", help="LIBERTY=PORT_TIMING, one a corner")
 arguments = parser.parse_args()
 
 check_abstract(arguments.layout, arguments.lef, arguments.obstructions.split())
