@@ -170,6 +170,17 @@ the FIFO, and counts them. That needs a slot shorter than 8 cycles, so it happen
 that do leave the FIFO are in order, so the proposals seen at the port are the model's list with the counted
 drops taken out.
 
+Each line's proposals can be switched off in SWAP_ENABLE (release 1.2), for a line that is joining the
+vectored group or being retrained. A line whose bit is 0 is still sliced, its power is still updated and
+written back, and its covariance entries are unchanged, but it never proposes. Its proposals do not enter the
+FIFO, take no place in it and are not counted in SWAP_DROPS. The bit is read at the edge that judges the
+line's pair, A + R + m + 4 for lines 2m and 2m + 1 of a vector accepted at edge A (17 + m at three lanes).
+The core writes the register before it acknowledges the transfer, so a pair judged before the write's APB
+transfer begins uses the old value and a pair judged after the transfer ends uses the new one. Only a pair
+judged during the transfer may use either. A transfer lasts longer than a slot, so a vector accepted during
+the transfer is commonly judged after it ends and takes the new value. Clearing a bit does not withdraw what
+was already judged: that line's proposals that are waiting to enter the FIFO or are in it are still sent.
+
 Release 1.0 judged all eight lines at once, after the last pair's update. Each proposal now reaches the port
 up to two cycles earlier or one cycle later than in release 1.0, line by line. Under a full FIFO the proposal
 that is dropped can therefore differ from release 1.0's, within the same rules.
@@ -224,8 +235,9 @@ leaves them as they are.
    * - 0x000
      - ID
      - RO
-     - 0x4E53_01xx
-     - Bits 31 to 8 identify the block and its version. Bits 7 to 0 give LANES.
+     - 0x4E53_02xx
+     - Bits 31 to 16 identify the block. Bits 15 to 8 give the version, 0x02 from release 1.2 (0x01 in
+       releases 1.0 and 1.1), so that firmware can tell whether SWAP_ENABLE is there. Bits 7 to 0 give LANES.
    * - 0x004
      - CONTROL
      - RW
@@ -250,6 +262,13 @@ leaves them as they are.
      - 0
      - Bits 15 to 0: proposals dropped, saturating at 0xFFFF. Any write clears it, and drops in the same cycle
        as the write are counted after the clear.
+   * - 0x014
+     - SWAP_ENABLE
+     - RW
+     - 0x0000_00FF
+     - Bit l enables the bit-swap proposals of line l. Bits 31 to 8 read zero and ignore writes. The reset
+       value keeps the behaviour of release 1.1. Added in release 1.2 by an ECO of release 1.1, before
+       which 0x014 ended with ``apb_pslverr``.
    * - 0x040 + 4b, b = 1 to 15
      - THRESHOLD_b
      - RW

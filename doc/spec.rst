@@ -225,6 +225,16 @@ only happen when the slot is shorter than 8 cycles, which is the case at LANES =
 asserts that nothing is left pending at slots of 8 cycles or more, and that a later pair never finds its own
 lines still pending.
 
+From release 1.2, SWAP_ENABLE holds one bit a line, and a line whose bit is 0 is judged but its result is
+not kept. The bit is read at the pair's judge edge A + R + m + 4 of a vector accepted at edge A, so the
+monitor masks the pair's pending flags with it at the edge that sets them. Nothing else of the line changes:
+it is sliced, its power is updated and written back, and its covariance entries are unchanged. Proposals
+already pending or in the FIFO when a bit is cleared are still sent, since a line can't be pending from an
+earlier pair at the edge that judges it. A disabled line takes no FIFO place and is never counted as a drop.
+A register write over APB lasts 6 to 8 cycles of ``pclk`` (120 to 160 ns), longer than the 12-cycle slot
+(104 ns) at three lanes, so a vector is accepted during every write and is judged 17 to 20 edges later,
+after the transfer has ended. The interface document gives the rule that software relies on.
+
 A line with b = 0 is unloaded. Its error is forced to 0, so an average would decay to zero whatever the real
 noise, and an add proposal would rest on noise that was never measured. Such a line is therefore neither
 updated nor judged. After a core reset every tone is unloaded until software fills the tone table.
@@ -797,3 +807,46 @@ and control still take 1.9 times their estimate. Their cells are held as follows
      - About 540 cells a slicer for 20 registers: two 14-bit magnitudes and their comparison, a 15-bit sum,
        two 15-bit error subtractors with saturation, and the clip and corner comparisons of both
        coordinates.
+
+Release 1.2, an ECO of release 1.1
+----------------------------------
+
+Release 1.1 was signed off and handed over before SWAP_ENABLE was asked for, and the chip has placed it. So
+release 1.2 is an ECO of release 1.1's routed layout. Release 1.1's RTL, testbench, model, constraints and
+layout scripts stay as they are, and make still builds release 1.1 from them. The change is a patch in
+``eco/`` that make applies to a copy of the sources, and a scripted layout stage that edits release 1.1's
+final database. The patched RTL is synthesized only to be compared: the equivalence check proves the ECO's
+layout netlist equal to it, register by register.
+
+No tool computes the gate-level patch, so the stage adds it by hand, at the D inputs of the registers whose
+next state changes. Every tap is found from a register or instance name that synthesis keeps. With A5 and
+A0 the decodes of word addresses 0x005 and 0x000 from the register bus's address register, rd5 and rd0 those
+decodes with ``reg_valid``, we5 = rd5 with ``reg_write``, and j_m the enable of pair m's bank clock gate
+(``judge_valid`` for memory m), the patch is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state after the ECO
+   * - ``u_regs.swap_enable[l]`` (new, stores the inverse, reset 0)
+     - we5 ? ~reg_write_data[l] : itself
+   * - ``u_regs.reg_read_data[7:0]``
+     - rd5 ? swap_enable : as before
+   * - ``u_regs.reg_read_data[8]``, ``[9]``
+     - as before and not rd0, as before or rd0 (ID version 0x01 to 0x02)
+   * - ``u_regs.reg_error``
+     - as before and not rd5
+   * - ``u_monitor.pending[l]``
+     - as before and not (j_{l/2} and not swap_enable[l])
+
+The eight new registers are stored inverted because the kit's scan flip-flop has a reset and no set, as
+synthesis maps every register that resets to 1. They are scan flip-flops on the core clock and join one
+core-clock segment of a chain as one run between two core-clock flip-flops, never the APB segment, whose
+hand-over to the core clock needs the lockup latch. Bits 31 to 8 of the read data need no change, because
+release 1.1 already returned zero at an unmapped address.
+
+The patch is planned at about 70 cells: the eight flip-flops, about 40 gates of decode, read multiplexer and
+gating, and the buffers and diodes that repair the tapped nets. Many of the register bus's nets already drive
+the Liberty's fanout limit of 8. Its own goals are no release 1.1 cell moved, at most 200 cells added and at
+most 200 nets rerouted. The run record "Release 1.2 ECO" gives the figures of the layout.
