@@ -217,3 +217,69 @@ cases worked through at three to six lanes.
        must equal release 1.0's cycle for cycle, and the proposals and register reads with ``swap_ready``
        high must equal release 1.0's as lists.
      - ``make r12-compare``, run record "Area recovery"
+
+Findings on release 1.2
+-----------------------
+
+Release 1.2 adds SWAP_ENABLE as an ECO of release 1.1's routed layout. Its plan was reviewed in the same way,
+with the ECO's steps worked through on release 1.1's database. Bench runs that follow another in one
+simulation are named as ``+next`` gives them, after the run they follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - An incremental route of the ECO's nets also moves neighbouring wires and clock trunks, and neither
+       FIXED wiring nor dont_touch stops it. The new nets cross the macro bands to the monitor in channel
+       A, so a trunk detour there delays every sink beyond it and shifts the arrivals at the port
+       registers, and hold paths that release 1.1 closed by tens of ps can turn negative, while repair
+       covers only the touched nets.
+     - high
+     - The ECO routes only its own nets, with every other net held as special wiring, and splices their
+       wiring back. clock_tree joins [frozen]'s keep list, excepting the new registers and leaf buffer.
+       nets_rerouted has a goal and is compared with the stage's list of edited nets.
+     - ECO sign-off ([frozen], slack), the own clock-tree check at three corners, and the wiring
+       comparison of every untouched net, run record "Release 1.2 ECO"
+   * - R14
+     - Stitching the eight new flip-flops into the nearest chain can put them in the APB segment, whose
+       data come from the register bus beside ``pclk`` flip-flops. That makes ``pclk`` to ``clk`` shift
+       paths without a lockup latch, which capture a bit early on the tester, and no zero-delay simulation
+       or crossing check shows it.
+     - medium
+     - The new registers join a ``clk`` segment as one run between two ``clk`` flip-flops, on a ``clk``
+       leaf. Chain lengths are recorded.
+     - Own scan shift check on the ECO's layout netlist, sign-off slack in shift mode, chain lengths in run
+       record "Release 1.2 ECO"
+   * - R15
+     - A register write over APB lasts 6 to 8 cycles of ``pclk`` (120 to 160 ns), longer than a 12-cycle
+       slot, so a vector is accepted during every write and judged after the transfer ends. The rule left
+       that, the commonest case, open, so the bench could not check it and a mutant that latched the bit at
+       acceptance would survive.
+     - medium
+     - A pair judged after the transfer ends uses the new value, one judged before it begins the old one,
+       and only one judged during it may use either. The judge edge is A + R + m + 4 from acceptance A.
+       Proposals already pending or in the FIFO when a bit is cleared are still sent.
+     - ``test=apbreset,seed=8`` then ``swapenable,seed=16``, each pair checked by its judge edge
+   * - R16
+     - Closing the ECO on setup and hold alone misses sign-off's fanout, slew, capacitance and antenna
+       checks. The new logic taps register bus nets that already drive the Liberty's fanout limit of 8,
+       and long new wires need slew and antenna repair. Resizing a release 1.1 driver instead would move
+       it.
+     - medium
+     - Design-rule and antenna repair on the touched nets by new buffers and diodes only, release 1.1's
+       cells never resized, counted in the 200 cells added.
+     - ECO sign-off (electrical, antenna, [frozen] placement, cells_added)
+   * - R17
+     - At six lanes the mask changes which proposals are left over and dropped (with lines 0 to 2 off,
+       lines 3 to 7 enter the FIFO at edges 14 to 18 and none is left over), but the patched bench runs
+       only at three lanes.
+     - low
+     - The six-lane short run is kept on the patched RTL, with lines 0 to 2 switched off and on while a
+       vector's proposals are left over.
+     - ``make lanes-six-eco`` (seeds 1 to 3), outside CI, run record "Release 1.2 ECO"

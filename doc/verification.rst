@@ -334,6 +334,48 @@ they start. The bench's test sequences are methods of a class, which the simulat
 written as module tasks, they were copied into every caller and the build took 18 minutes instead of half
 a minute.
 
+Release 1.2
+-----------
+
+Release 1.1's bench and model are frozen, so release 1.2's are a patch in ``eco/`` that make applies to a copy
+(``make eco-src``), beside the RTL's patch. The patched model holds SWAP_ENABLE, the ID version 0x02 and the
+map with 0x014, and gives each proposal its line and judge edge A + R + m + 4. The bench records the window of
+each SWAP_ENABLE write, from its setup phase to the edge where ``apb_pready`` is sampled. A pair judged before
+the window must follow the old value, one judged after it the new value, and one judged inside it may follow
+either. With every line enabled, the old tests print the same lines and cycle counts on the patched RTL as
+release 1.1's bench on release 1.1.
+
+The sign-off command takes at most 12 runs, so the four new tests run after four of the old ones in the same
+simulation, with ``+next`` and ``+next_seed``, after a core reset and with the stimulus settings at their
+defaults. Each also runs alone by ``+test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=registers,seed=10`` then ``swapregisters,seed=13``
+     - SWAP_ENABLE's reset value and read-back at every byte address, bits 31 to 8 after writing ones, each
+       bit alone, the ID value 0x4E53_02xx, and no error at 0x014
+   * - ``test=apbreset,seed=8`` then ``swapenable,seed=16``
+     - About 120 writes of SWAP_ENABLE under a 300-vector stream, each judged pair held to the value at its
+       judge edge (review row R15)
+   * - ``test=backpressure,seed=2`` then ``swapfifo,seed=14``
+     - Lines switched off while the FIFO is full, so that the drops and SWAP_DROPS differ from release 1.1,
+       and the 16 entries already in the FIFO still sent
+   * - ``test=resets,seed=9`` then ``swapresets,seed=15``
+     - A core reset alone in mid-traffic (the register returns to 0xFF), an APB reset alone (it keeps its
+       value), APB resets that cut a write, and an access in the first possible cycle after each reset
+
+On release 1.1's RTL all four new tests fail, on the ID read and on ``apb_pslverr`` at 0x014. On the patched
+RTL with the monitor's mask taken out all four fail, and ``swapfifo`` reads 32 drops where 20 are due. A mask
+read at acceptance fails ``swapenable`` on two seeds of two. Nine more hand-made faults in the new logic (reset
+value 0, a wrong write decode, a read of zero, a stuck read bit, 0x014 unmapped, the old ID, shifted data bits,
+crossed lines, disabled lines counted as drops) are each caught by at least one new test. These were run once
+on copies and are not kept as make targets. ``make lanes-six-eco`` runs the patched RTL at six lanes with
+lines 0 to 2 switched off and on while proposals are left over (review row R17), and ``make
+test-lanes-six-eco`` shows it failing on the RTL without the mask.
+
 Not covered
 -----------
 
@@ -345,6 +387,18 @@ Not covered
   proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, but
   its test accesses keep clear of the word in flight, so the wait for a write-back is exercised at three
   lanes only (``test=collisions,seed=7``). LANES = 4 and 5 are run by neither.
+* A mask that takes effect up to 8 edges late can't be told apart at the ports. The core writes
+  SWAP_ENABLE 10 to 11 edges after the setup phase and the transfer ends 8 to 10 edges after that, so such a
+  design still meets the rule of review row R15. Delays of 1 to 8 edges survived the bench, 9 was caught on
+  one seed of two, and 10 or more on both.
+* The rule that proposals already pending when a bit is cleared are still sent can't be seen at the ports:
+  a proposal is pending for at most 5 edges, fewer than the 10 before the register changes. The FIFO half of
+  the rule is checked.
+* Pairs judged during a write's transfer pass with either value, and under back-pressure SWAP_DROPS may
+  then read up to that many more than the model until the next read. A SWAP_ENABLE write that overlaps a core
+  reset is not modelled, and the tests keep the two apart.
+* The sign-off draws of mutants on the patched copy (the default and ``--seed 2``) drew no mutant in the new
+  logic, so the new logic rests on the hand-made faults above.
 * Thresholds, k_pow and k_cov are changed only between stretches of traffic, because the interface leaves
   free the vector from which a change takes effect.
 * ``scan_en`` stays low, and ``test_mode`` is high only in the last random run, which makes no APB transfer
