@@ -43,7 +43,7 @@ $(SWAP_FLOW)/3_swap_route.sum: $(SWAP_FLOW)/2_swap_repair.def FORCE
 $(SWAP_FLOW)/3_swap_route.odb $(SWAP_FLOW)/3_swap_route.def &: $(SWAP_FLOW)/3_swap_route.sum
 	$(call flow_run,$(SWAP_FLOW)/3_swap_route,flow/swap_route.tcl,SWAP_ROUTE_DEF=$(SWAP_FLOW)/2_swap_repair.def \
 	  SWAP_EDITED_NETS=$(SWAP_FLOW)/2_swap_repair_nets.txt,$(PNR_ROUTE_FLAGS))
-	@grep -E "^(held|Violations left)" $(SWAP_FLOW)/3_swap_route.log
+	@grep -E "^(held|route|Violations left)" $(SWAP_FLOW)/3_swap_route.log || true
 	$(SWAP_PYTHON) scripts/swap_splice.py --layout $(SWAP_FLOW)/2_swap_repair.def \
 	  --routed $(SWAP_FLOW)/3_swap_route_scratch.def --nets $(SWAP_FLOW)/2_swap_repair_nets.txt \
 	  --output $(SWAP_FLOW)/3_swap_route.def
