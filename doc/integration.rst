@@ -12,6 +12,19 @@ record "Release 1.1 sign-off". Each section keeps them in one table whose title 
 tables are generated from that run's final DEF, so that all of them can be renewed together after a new
 layout.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register, SWAP_ENABLE at 0x014 (reset 0x0000_00FF, one bit a line), and the ID register
+reads 0x4E53_02xx, version 0x02 (interface document, section "Registers"). With its reset value the block
+behaves as release 1.1, so firmware written for release 1.1 runs unchanged. The change is an ECO of release
+1.1's routed layout: the outline, the pins and their order, and the ports of every timing arc are those of
+release 1.1, and no release 1.1 cell moved. ``make views`` writes the hand-off views from the ECO's layout,
+and its check compares the abstract with release 1.1's final DEF as well as with the ECO's. Scan chain 6 holds
+the eight new flip-flops and grows from 918 to 926. The tables below give release 1.1's figures where no
+release 1.2 figure is named. The run record "Release 1.2 ECO" gives the ECO's figures and what is still open
+on it.
+
 Outline
 -------
 

@@ -301,3 +301,5 @@ record gives it:
      - 0.068
      - passed
      - 4,097,858
+
+Release 1.2 ECO: runs/release_1_2_eco.rst.
