@@ -13,68 +13,98 @@ SWAP_PYTHON = PYTHONPATH=scripts python3
 eco-layout: $(SWAP_FINAL).def $(SWAP_FINAL).gds eco-wires
 eco-edit: $(SWAP_FLOW)/1_swap_edit.odb
 eco-repair: $(SWAP_FLOW)/2_swap_repair.odb
-eco-route: $(SWAP_FLOW)/3_swap_route.odb
+eco-route: $(SWAP_FLOW)/3_swap_fix.odb
 eco-final: $(SWAP_FLOW)/4_swap_final.odb
 
 # logic edit, new cells placed in free sites
 $(SWAP_FLOW)/1_swap_edit.sum: $(SWAP_START) FORCE
 	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS)' $< $(SWAP_COMMON) flow/swap_edit.tcl
 
-$(SWAP_FLOW)/1_swap_edit.odb $(SWAP_FLOW)/1_swap_edit.def $(SWAP_FLOW)/1_swap_edit_nets.txt $(SWAP_FLOW)/1_swap_edit_cells.txt &: $(SWAP_FLOW)/1_swap_edit.sum
+$(SWAP_FLOW)/1_swap_edit.odb $(SWAP_FLOW)/1_swap_edit.def $(SWAP_FLOW)/1_swap_edit_nets.txt \
+  $(SWAP_FLOW)/1_swap_edit_old_nets.txt $(SWAP_FLOW)/1_swap_edit_cells.txt &: $(SWAP_FLOW)/1_swap_edit.sum
 	$(call flow_run,$(SWAP_FLOW)/1_swap_edit,flow/swap_edit.tcl,FLOW_INPUT=$(SWAP_START) $(ROUTED_ENV))
 	@grep -E "^(clock|scan|chain|fill|new cells|edited nets)" $(SWAP_FLOW)/1_swap_edit.log
 
 # repair of the edited nets by new buffers
 $(SWAP_FLOW)/2_swap_repair.sum: $(SWAP_FLOW)/1_swap_edit.odb FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS)' $< $(SWAP_FLOW)/1_swap_edit_nets.txt $(SWAP_FLOW)/1_swap_edit_cells.txt \
+	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS)' $< $(SWAP_FLOW)/1_swap_edit_nets.txt $(SWAP_FLOW)/1_swap_edit_old_nets.txt \
+	  $(SWAP_FLOW)/1_swap_edit_cells.txt \
 	  $(SWAP_COMMON) flow/swap_repair.tcl
 
-$(SWAP_FLOW)/2_swap_repair.odb $(SWAP_FLOW)/2_swap_repair.def $(SWAP_FLOW)/2_swap_repair_nets.txt &: $(SWAP_FLOW)/2_swap_repair.sum
+$(SWAP_FLOW)/2_swap_repair.odb $(SWAP_FLOW)/2_swap_repair.def $(SWAP_FLOW)/2_swap_repair_nets.txt \
+  $(SWAP_FLOW)/2_swap_repair_old_nets.txt &: $(SWAP_FLOW)/2_swap_repair.sum
 	$(call flow_run,$(SWAP_FLOW)/2_swap_repair,flow/swap_repair.tcl,FLOW_INPUT=$(SWAP_FLOW)/1_swap_edit.odb \
-	  SWAP_EDITED_NETS=$(SWAP_FLOW)/1_swap_edit_nets.txt SWAP_EDIT_CELLS=$(SWAP_FLOW)/1_swap_edit_cells.txt $(ROUTED_ENV))
+	  SWAP_EDITED_NETS=$(SWAP_FLOW)/1_swap_edit_nets.txt SWAP_OLD_NETS=$(SWAP_FLOW)/1_swap_edit_old_nets.txt \
+	  SWAP_EDIT_CELLS=$(SWAP_FLOW)/1_swap_edit_cells.txt $(ROUTED_ENV))
 	@grep -E "^(fill|repair cells|edited nets)" $(SWAP_FLOW)/2_swap_repair.log
 
 # The edited nets are routed in a scratch session with every other net held, and their
-# wiring is spliced into the repaired layout, which is then read back as a database.
+# wiring is spliced into the repaired layout. Release 1.1's nets go first, so that they
+# find again the tracks that they had, and the new nets follow, with those held too.
+# Routed in one pass, the new wires took those tracks in the column gap and sent a
+# register bus net round a 1.7 mm detour.
+SWAP_ROUTE_FILES = flow/settings.tcl flow/swap_place.tcl flow/swap_route.tcl scripts/swap_splice.py scripts/swap_def.py
+
+# $(1) stage, $(2) layout DEF, $(3) list of the nets to route
+define swap_route
+	@echo "Layout stage $(notdir $(1)): $$(wc -l < $(3)) nets"
+	@$(FLOW_ENV) FLOW_OUTPUT=$(1) SWAP_ROUTE_DEF=$(2) SWAP_EDITED_NETS=$(3) \
+	  $(PNR) $(PNR_ROUTE_FLAGS) flow/swap_route.tcl > $(1).log 2>&1 || { tail -40 $(1).log; exit 1; }
+	@grep -E "^(held|route)" $(1).log
+	@$(SWAP_PYTHON) scripts/swap_splice.py --layout $(2) --routed $(1)_scratch.def --nets $(3) --output $(1).def
+endef
+
 $(SWAP_FLOW)/3_swap_route.sum: $(SWAP_FLOW)/2_swap_repair.def FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(SWAP_FLOW)/2_swap_repair_nets.txt flow/settings.tcl flow/swap_place.tcl \
-	  flow/swap_route.tcl flow/swap_read_def.tcl scripts/swap_splice.py scripts/swap_def.py
+	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $< $(SWAP_FLOW)/2_swap_repair_old_nets.txt $(SWAP_ROUTE_FILES)
 
-$(SWAP_FLOW)/3_swap_route.odb $(SWAP_FLOW)/3_swap_route.def &: $(SWAP_FLOW)/3_swap_route.sum
-	$(call flow_run,$(SWAP_FLOW)/3_swap_route,flow/swap_route.tcl,SWAP_ROUTE_DEF=$(SWAP_FLOW)/2_swap_repair.def \
-	  SWAP_EDITED_NETS=$(SWAP_FLOW)/2_swap_repair_nets.txt,$(PNR_ROUTE_FLAGS))
-	@grep -E "^(held|route|Violations left)" $(SWAP_FLOW)/3_swap_route.log || true
-	$(SWAP_PYTHON) scripts/swap_splice.py --layout $(SWAP_FLOW)/2_swap_repair.def \
-	  --routed $(SWAP_FLOW)/3_swap_route_scratch.def --nets $(SWAP_FLOW)/2_swap_repair_nets.txt \
-	  --output $(SWAP_FLOW)/3_swap_route.def
-	@$(FLOW_ENV) SWAP_DEF=$(SWAP_FLOW)/3_swap_route.def SWAP_DB=$(SWAP_FLOW)/3_swap_route.odb \
-	  $(PNR) $(PNR_FLAGS) flow/swap_read_def.tcl > $(SWAP_FLOW)/3_swap_route_db.log 2>&1 \
-	  || { tail -20 $(SWAP_FLOW)/3_swap_route_db.log; exit 1; }
+$(SWAP_FLOW)/3_swap_route.def: $(SWAP_FLOW)/3_swap_route.sum
+	$(call swap_route,$(SWAP_FLOW)/3_swap_route,$(SWAP_FLOW)/2_swap_repair.def,$(SWAP_FLOW)/2_swap_repair_old_nets.txt)
 
-# Edited nets that the route left with violations are routed once more alone, with every
-# other net held, the other edited nets' new wiring included.
-$(SWAP_FLOW)/3_swap_fix_nets.txt: $(SWAP_FLOW)/3_swap_route.def
-	grep -oE 'net:[^ ]+' $(SWAP_FLOW)/3_swap_route_drc.rpt | sed 's/^net://' | sort -u \
+$(SWAP_FLOW)/3_swap_new_nets.txt: $(SWAP_FLOW)/2_swap_repair_nets.txt $(SWAP_FLOW)/2_swap_repair_old_nets.txt
+	{ grep -vxF -f $(SWAP_FLOW)/2_swap_repair_old_nets.txt $< || true; } > $@
+
+$(SWAP_FLOW)/3_swap_new.sum: $(SWAP_FLOW)/3_swap_route.def $(SWAP_FLOW)/3_swap_new_nets.txt FORCE
+	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $(filter-out FORCE,$^) $(SWAP_ROUTE_FILES)
+
+$(SWAP_FLOW)/3_swap_new.def: $(SWAP_FLOW)/3_swap_new.sum
+	$(call swap_route,$(SWAP_FLOW)/3_swap_new,$(SWAP_FLOW)/3_swap_route.def,$(SWAP_FLOW)/3_swap_new_nets.txt)
+
+# Edited nets that either pass left with violations are routed again one at a time,
+# each alone with every other net held, the others' latest wiring included. Routed
+# together, the wires to the monitor took the same few free tracks of the column gap.
+# The spliced layout is then read back as a database.
+$(SWAP_FLOW)/3_swap_fix_nets.txt: $(SWAP_FLOW)/3_swap_new.def
+	cat $(SWAP_FLOW)/3_swap_route_drc.rpt $(SWAP_FLOW)/3_swap_new_drc.rpt | grep -oE 'net:[^ ]+' | sed 's/^net://' | sort -u \
 	  | { grep -xF -f $(SWAP_FLOW)/2_swap_repair_nets.txt || true; } > $@.new
 	mv $@.new $@
 
-$(SWAP_FLOW)/3_swap_fix.sum: $(SWAP_FLOW)/3_swap_route.def $(SWAP_FLOW)/3_swap_fix_nets.txt FORCE
-	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $(filter-out FORCE,$^) flow/settings.tcl flow/swap_place.tcl \
-	  flow/swap_route.tcl flow/swap_read_def.tcl scripts/swap_splice.py scripts/swap_def.py
+$(SWAP_FLOW)/3_swap_fix.sum: $(SWAP_FLOW)/3_swap_new.def $(SWAP_FLOW)/3_swap_fix_nets.txt FORCE
+	@$(STAMP) $@ '$(PNR) $(PNR_ROUTE_FLAGS)' $(filter-out FORCE,$^) $(SWAP_ROUTE_FILES) flow/swap_read_def.tcl
 
 $(SWAP_FLOW)/3_swap_fix.odb $(SWAP_FLOW)/3_swap_fix.def &: $(SWAP_FLOW)/3_swap_fix.sum
-	@if [ -s $(SWAP_FLOW)/3_swap_fix_nets.txt ]; then \
-	  echo "Layout stage 3_swap_fix: $$(wc -l < $(SWAP_FLOW)/3_swap_fix_nets.txt) nets"; \
-	  $(FLOW_ENV) FLOW_OUTPUT=$(SWAP_FLOW)/3_swap_fix SWAP_ROUTE_DEF=$(SWAP_FLOW)/3_swap_route.def \
-	    SWAP_EDITED_NETS=$(SWAP_FLOW)/3_swap_fix_nets.txt $(PNR) $(PNR_ROUTE_FLAGS) flow/swap_route.tcl \
-	    > $(SWAP_FLOW)/3_swap_fix.log 2>&1 || { tail -40 $(SWAP_FLOW)/3_swap_fix.log; exit 1; }; \
-	  grep -E "^(held|route)" $(SWAP_FLOW)/3_swap_fix.log; \
-	  $(SWAP_PYTHON) scripts/swap_splice.py --layout $(SWAP_FLOW)/3_swap_route.def \
-	    --routed $(SWAP_FLOW)/3_swap_fix_scratch.def --nets $(SWAP_FLOW)/3_swap_fix_nets.txt \
-	    --output $(SWAP_FLOW)/3_swap_fix.def; \
-	else \
-	  cp $(SWAP_FLOW)/3_swap_route.def $(SWAP_FLOW)/3_swap_fix.def; \
-	fi
+	@cp $(SWAP_FLOW)/3_swap_new.def $(SWAP_FLOW)/3_swap_fix.def
+	@index=0; \
+	for net in $$(cat $(SWAP_FLOW)/3_swap_fix_nets.txt); do \
+	  index=$$((index + 1)); \
+	  output=$(SWAP_FLOW)/3_swap_fix_$$index; \
+	  printf '%s\n' "$$net" > $$output.nets; \
+	  echo "Layout stage 3_swap_fix: $$net alone"; \
+	  $(FLOW_ENV) FLOW_OUTPUT=$$output SWAP_ROUTE_DEF=$(SWAP_FLOW)/3_swap_fix.def SWAP_EDITED_NETS=$$output.nets \
+	    $(PNR) $(PNR_ROUTE_FLAGS) flow/swap_route.tcl > $$output.log 2>&1 || { tail -40 $$output.log; exit 1; }; \
+	  grep -E "^route" $$output.log; \
+	  routed=$$output; \
+	  if ! grep -q "^route: 0 violations" $$output.log; then \
+	    echo "Layout stage 3_swap_fix: $$net alone, keeping its violations' spots free"; \
+	    $(FLOW_ENV) FLOW_OUTPUT=$${output}_avoid SWAP_ROUTE_DEF=$(SWAP_FLOW)/3_swap_fix.def SWAP_EDITED_NETS=$$output.nets \
+	      SWAP_ROUTE_AVOID=$${output}_drc.rpt $(PNR) $(PNR_ROUTE_FLAGS) flow/swap_route.tcl > $${output}_avoid.log 2>&1 \
+	      || { tail -40 $${output}_avoid.log; exit 1; }; \
+	    grep -E "^(avoided|route)" $${output}_avoid.log; \
+	    if grep -q "^route: 0 violations" $${output}_avoid.log; then routed=$${output}_avoid; fi; \
+	  fi; \
+	  $(SWAP_PYTHON) scripts/swap_splice.py --layout $(SWAP_FLOW)/3_swap_fix.def --routed $${routed}_scratch.def \
+	    --nets $$output.nets --output $$output.def || exit 1; \
+	  mv $$output.def $(SWAP_FLOW)/3_swap_fix.def; \
+	done
 	@$(FLOW_ENV) SWAP_DEF=$(SWAP_FLOW)/3_swap_fix.def SWAP_DB=$(SWAP_FLOW)/3_swap_fix.odb \
 	  $(PNR) $(PNR_FLAGS) flow/swap_read_def.tcl > $(SWAP_FLOW)/3_swap_fix_db.log 2>&1 \
 	  || { tail -20 $(SWAP_FLOW)/3_swap_fix_db.log; exit 1; }

@@ -107,6 +107,9 @@ proc repeater {master} {
   }
   return 0
 }
+# Nets behind delay cells are left out: those cells mend hold on a path, and a new load
+# behind one slows it. One behind a delay cell on the core reset took the reset's
+# recovery at the slow corner 0.43 ns later.
 proc signal_nets {net} {
   lassign [signal_root $net] root inverted
   set paths [list [list $root 0]]
@@ -115,7 +118,7 @@ proc signal_nets {net} {
     foreach iterm [$next getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [repeater $master]} {
+      if {[$iterm isInputSignal] && [repeater $master] && ![string match sg13g2_dlygate* $master]} {
         set output [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
         if {$output ne "NULL"} {
           lappend paths [list $output [expr {$parity ^ [string match sg13g2_inv_* $master]}]]
@@ -427,15 +430,25 @@ take_data $flop $error
 
 # monitor: a judged line whose bit is clear is not kept pending
 # Each bit goes to the monitor through a buffer beside its register, so that repair
-# puts no buffers of its own on the way, where the wires cross the column gap.
+# puts no buffers of its own on the way, where the wires cross the column gap. Where the
+# judged enable comes from an inverter, its input is taken with an inverted input, so
+# that the clock gate's enable net keeps its wiring: routed anew, its way into the
+# small GATE pin among held wires was never found clean.
 for {set line 0} {$line < $lines} {incr line} {
   set flop $pending_flop($line)
   set here [location $flop]
   set far [cell sg13g2_buf_2 "swap_enable_to_monitor_$line" [location $enable_flop($line)]]
   connect $far [list A $enable_n($line)]
-  set disabled [cell sg13g2_and2_1 "swap_line_disabled_$line" $here]
-  tap $disabled A $judged([expr {$line / 2}])
-  connect $disabled [list B [out $far]]
+  set judge_driver [[driver $judged([expr {$line / 2}])] getInst]
+  if {[string match sg13g2_inv_* [[$judge_driver getMaster] getName]]} {
+    set disabled [cell sg13g2_nor2b_1 "swap_line_disabled_$line" $here]
+    tap $disabled A [[$judge_driver findITerm A] getNet]
+    connect $disabled [list B_N [out $far]]
+  } else {
+    set disabled [cell sg13g2_and2_1 "swap_line_disabled_$line" $here]
+    tap $disabled A $judged([expr {$line / 2}])
+    connect $disabled [list B [out $far]]
+  }
   set keep [cell sg13g2_nor2b_1 "swap_pending_next_$line" $here]
   connect $keep [list A [out $disabled] B_N [[$flop findITerm D] getNet]]
   take_data $flop $keep
@@ -558,6 +571,7 @@ puts "new cells [llength $new_cells]: $cell_counts"
 set edited [swap_changed_nets $pins_before [swap_net_pins]]
 puts "edited nets [llength $edited]"
 swap_write_list ${output}_nets.txt $edited
+swap_write_list ${output}_old_nets.txt [lmap name $edited {expr {[dict exists $pins_before $name] ? $name : [continue]}}]
 swap_write_list ${output}_fill.txt $removed_fill
 swap_write_list ${output}_removed.txt $removed_gates
 swap_write_list ${output}_cells.txt [lmap inst $new_cells {$inst getName}]

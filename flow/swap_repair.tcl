@@ -4,6 +4,7 @@ source $flow_dir/swap_place.tcl
 
 set output $::env(FLOW_OUTPUT)
 set edited [swap_read_list $::env(SWAP_EDITED_NETS)]
+set old_nets [swap_read_list $::env(SWAP_OLD_NETS)]
 set pins_before [swap_net_pins]
 
 # Only the edited nets may change. Every other net is held, and every cell is held at its
@@ -115,6 +116,9 @@ puts "repair cells [llength $new_cells]: $cell_counts"
 
 puts "edited nets [llength $edited]"
 swap_write_list ${output}_nets.txt $edited
+# release 1.1's nets among them, which the route takes first
+set new_nets [lmap name [swap_read_list $::env(SWAP_EDITED_NETS)] {expr {$name in $old_nets ? [continue] : $name}}]
+swap_write_list ${output}_old_nets.txt [lmap name $edited {expr {$name in $old_nets || ([dict exists $pins_before $name] && $name ni $new_nets) ? $name : [continue]}}]
 swap_write_list ${output}_fill.txt $removed_fill
 swap_write_list ${output}_cells.txt [lmap inst $new_cells {$inst getName}]
 

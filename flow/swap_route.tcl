@@ -38,7 +38,12 @@ foreach net [$block getNets] {
     }
     continue
   }
+  # A net of the ECO's that another pass routes is left out of this one.
   if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] > 1} {
+      $net setSpecial
+      lappend held_nets $net
+    }
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -63,20 +68,59 @@ foreach net [$block getNets] {
 }
 puts "held $held nets as $shapes special shapes; cleared the wires of $cleared of [dict size $edited] edited nets"
 
+# Where an earlier route of the same nets left a violation against a held wire, that spot
+# is kept free on its layer (SWAP_ROUTE_AVOID names the earlier report): the router saw
+# the violation but could not move its own wire off it, since the held wire beside it
+# lies off the track grid.
+if {[info exists ::env(SWAP_ROUTE_AVOID)]} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.5 * $dbu)}]
+  set channel [open $::env(SWAP_ROUTE_AVOID) r]
+  set avoided 0
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+        -> x1 y1 x2 y2 name]} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || $name eq "Metal1"} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]
+    incr avoided
+  }
+  close $channel
+  puts "avoided $avoided spots of [file tail $::env(SWAP_ROUTE_AVOID)]"
+}
+
 # route
 # The held wires take their own tracks here, so the flow's layer adjustments, which
-# leave room for wires still to come, are not taken again. Only Metal2 keeps part of its
-# own, for the ways into pins.
+# leave room for wires still to come, are not taken again. Metal2 keeps part of its own,
+# for the ways into pins, and so does Metal4, whose few free tracks in the column gap
+# left two of the new wires on one track where Metal2 had room.
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer [expr {$layer eq "Metal2" ? 0.3 : 0.0}]
+  set_global_routing_layer_adjustment $layer [dict get {Metal2 0.3 Metal3 0.0 Metal4 0.3 Metal5 0.0} $layer]
 }
 global_route
-# Where the route ends with violations, it is run again from where it stopped, with
-# another seed, because the held wires leave some pins few ways in.
+# Only violations that involve a net of this pass count: one between a held wire and a
+# spot kept free exists in this session alone.
 proc violations {report} {
+  global edited
   set channel [open $report r]
-  set count [regexp -all -line {^violation type:} [read $channel]]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $edited [string map {\\ {}} $name]]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
   close $channel
   return $count
 }
@@ -84,14 +128,6 @@ set report $::env(FLOW_OUTPUT)_drc.rpt
 detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
   -output_drc $report -verbose 1
 puts "route: [violations $report] violations"
-foreach seed {1 2} {
-  if {[violations $report] == 0} {
-    break
-  }
-  detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
-    -output_drc $report -or_seed $seed -verbose 1
-  puts "route again with seed $seed: [violations $report] violations"
-}
 
 # The scratch DEF carries the edited nets' wiring alone; the held nets' shapes would not
 # all go into DEF as special wiring, and the splice takes them from the edited layout.
