@@ -165,3 +165,11 @@ eco-clock-tree: $(SWAP_FINAL).def $(KIT_IHP)/kit.tcl
 	  grep -E '^(clock_tree|PASS|FAIL)' $(SWAP_CLOCK_DIR)/$$corner.log || true; \
 	done; \
 	exit $$failed
+
+# picture of the ECO on release 1.1's layout; doc/eco_layout.png is a copy of it
+.PHONY: eco-picture
+eco-picture: $(SWAP_FLOW)/nse_eco_final.png
+	cp $< doc/eco_layout.png
+$(SWAP_FLOW)/nse_eco_final.png: $(SWAP_FINAL).def $(SWAP_START_DEF) scripts/eco_picture.py scripts/placement_picture.py
+	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) scripts/eco_picture.py --start $(SWAP_START_DEF) --def $< \
+	  --edited $(SWAP_FLOW)/edited_nets.txt $(PLACEMENT_LEFS) --png $@
