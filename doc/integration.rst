@@ -22,8 +22,9 @@ behaves as release 1.1, so firmware written for release 1.1 runs unchanged. The 
 release 1.1, and no release 1.1 cell moved. ``make views`` writes the hand-off views from the ECO's layout,
 and its check compares the abstract with release 1.1's final DEF as well as with the ECO's. Scan chain 6 holds
 the eight new flip-flops and grows from 918 to 926. The tables below give release 1.1's figures where no
-release 1.2 figure is named. The run record "Release 1.2 ECO" gives the ECO's figures and what is still open
-on it.
+release 1.2 figure is named. The run record "Release 1.2 ECO" gives the ECO's figures: its sign-off
+moved setup to +0.248 ns on the register bus and hold to +0.070 ns, and clock skew at the slow corner to
+0.497 ns with insertion 2.398 ns.
 
 Outline
 -------
