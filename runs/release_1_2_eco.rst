@@ -199,6 +199,28 @@ The last line compares the ECO's abstract with release 1.1's final DEF: same pin
 The utilization check holds the ECO's final layout within 0.1 point of release 1.1's final layout (56.3%),
 since the ECO places nothing anew. The sky130 reference is the patched RTL synthesized for sky130.
 
+Six lanes (review row R17)
+--------------------------
+
+``make lanes-six-eco`` runs the patched RTL at six lanes under a steady FEQ stream, switching lines 0 to 2 off
+and on while a vector's proposals are left over, for seeds 1 to 3; ``make test-lanes-six-eco`` runs it on
+the patched RTL with the monitor's mask taken out. Both ran in the working tree of commit ``d7c4d5b``, outside
+CI:
+
+.. code-block:: text
+
+   lanes_six_swap: 200 vectors accepted in 2850 cycles, 199 intervals under the stream      (seed 3)
+   lanes_six_swap: every line on: 66 vectors, dropping 0/1/2/3: 0 0 66 0
+   lanes_six_swap: lines 0 to 2 off: 116 vectors, dropping 0/1/2/3: 116 0 0 0
+   lanes_six_swap: 17 vectors judged during a write
+   PASS lanes_six_swap: LANES 6, 200 vectors, drops and port edges as the specification states
+   (seeds 1 and 2 pass the same way, with 18 and 19 vectors judged during a write)
+   FAIL cycle 1758: proposal a2a04021 (tone 33 line 0) is not in the model's list of enabled lines
+   test-lanes-six-eco: the run failed the RTL without the mask, as it must
+
+With every line on, each vector drops two proposals at six lanes; with lines 0 to 2 off, none is dropped,
+as review row R17 states.
+
 The three attempts
 ------------------
 
