@@ -301,5 +301,15 @@ record gives it:
      - 0.068
      - passed
      - 4,097,858
+   * - release_1_2_eco, first layout, commit 1fe6883, working tree
+     - -0.023
+     - 0.069
+     - passed (antenna: 1 net over; routing: 1 Metal1 spacing)
+     - 4,097,858
+   * - release_1_2_eco, third layout, commit 9779ecc, working tree, SIGNOFF PASS
+     - 0.248
+     - 0.070
+     - passed
+     - 4,097,858
 
 Release 1.2 ECO: runs/release_1_2_eco.rst.
