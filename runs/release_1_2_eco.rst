@@ -255,5 +255,6 @@ What went unchecked
 -------------------
 
 - The ECO's skew change at ``u_mem_cov_1`` was measured, not explained in detail.
-- The figures above come from the working tree's build of commit ``9779ecc`` with the recorded figures of
-  commit ``2dfff61``; the release run gives those of a clean checkout.
+- The figures above come from the working tree's build of commit ``9779ecc``. The release run of commit
+  ``2dfff61`` from a clean checkout rebuilt the same final DEF byte for byte and gave the same sign-off
+  figures (run record "Release 1.2 sign-off").

@@ -311,5 +311,10 @@ record gives it:
      - 0.070
      - passed
      - 4,097,858
+   * - release_1_2, commit 2dfff61, release bars, SIGNOFF PASS (nse_eco)
+     - 0.248
+     - 0.070
+     - passed
+     - 4,097,858
 
-Release 1.2 ECO: runs/release_1_2_eco.rst.
+Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst.
