@@ -15,29 +15,17 @@ STAMP := scripts/stamp.sh
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SKY130_FILES := $(subst rtl/tech/ihp/,rtl/tech/sky130/,$(DESIGN_FILES))
 
-# The level that sign-off, the checks and the views judge: release 1.1 as built (nse) or
-# its ECO, release 1.2 (nse_eco). Both build from the same frozen sources.
-LEVEL ?= nse
+# The level that sign-off, the checks and the views judge. Release 1.3 is built from the
+# RTL that holds release 1.2's change, so its trace checks include the SWAP_ENABLE test.
+LEVEL := nse
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
-ifeq ($(LEVEL),nse)
 LEVEL_CONFIG := signoff/nse.toml
 LEVEL_DESIGN := design.json
 LEVEL_FINAL := $(BUILD)/flow/nse_final
 LEVEL_SYNTH_NETLIST := $(BUILD)/synth/nse.v
 LEVEL_SKY130_NETLIST := $(BUILD)/sky130/nse.v
 LEVEL_CHECKS := $(BUILD)/checks
-LEVEL_TRACE_TESTS :=
-else ifeq ($(LEVEL),nse_eco)
-LEVEL_CONFIG := signoff/nse_eco.toml
-LEVEL_DESIGN := eco/design.json
-LEVEL_FINAL := $(BUILD)/eco/flow/nse_eco_final
-LEVEL_SYNTH_NETLIST := $(BUILD)/eco/synth/nse.v
-LEVEL_SKY130_NETLIST := $(BUILD)/eco/sky130/nse.v
-LEVEL_CHECKS := $(BUILD)/eco/checks
 LEVEL_TRACE_TESTS := swapenable
-else
-$(error LEVEL is nse or nse_eco, not $(LEVEL))
-endif
 LEVEL_DESIGN_FILES := $(call design_list,$(LEVEL_DESIGN),["files"])
 LEVEL_BENCH_FILES := $(call design_list,$(LEVEL_DESIGN),["bench"]["files"])
 
@@ -199,9 +187,6 @@ FLOW_BUILD := $(BUILD)/flow$(TRIAL)
 FLOW_NETLIST := $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include scripts/checks.mk
--include eco/eco.mk
--include flow/swap.mk
--include eco/bench.mk
 -include scripts/signoff.mk
 
 # CI steps on the placed layout, after the flow's folders are known

@@ -56,15 +56,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +next=swapfifo +next_seed=14",
       "+test=tonetable +seed=3",
       "+test=convergence +seed=4",
       "+test=groups +seed=5",
       "+test=slicer +seed=6",
       "+test=collisions +seed=7",
-      "+test=apbreset +seed=8",
-      "+test=resets +seed=9",
-      "+test=registers +seed=10",
+      "+test=apbreset +seed=8 +next=swapenable +next_seed=16",
+      "+test=resets +seed=9 +next=swapresets +next_seed=15",
+      "+test=registers +seed=10 +next=swapregisters +next_seed=13",
       "+test=random +seed=11",
       "+test=random +seed=12 +test_mode=1"
     ]

@@ -181,26 +181,8 @@ define utilization
 	fi
 endef
 
-ifeq ($(LEVEL),nse)
 utilization:
 	$(call utilization,placed,)
-else
-# An ECO places nothing anew, so its final layout is held within 0.1 point of the final
-# layout that it started from, whose placement the check above judged.
-UTILIZATION_DEF := $(FINAL_DEF)
-UTILIZATION_BASE_DEF ?= $(BUILD)/flow/nse_final.def
-UTILIZATION_TOLERANCE := 0.001
-
-utilization:
-	$(call need,utilization,$(UTILIZATION_BASE_DEF))
-	@mkdir -p $(UTILIZATION_DIR)
-	@UTILIZATION_DEF=$(UTILIZATION_BASE_DEF) UTILIZATION_TOLERANCE=1 $(CHECK_OPENROAD) scripts/utilization.tcl \
-	  > $(UTILIZATION_DIR)/base.log 2>&1 || { tail -5 $(UTILIZATION_DIR)/base.log; echo "FAIL utilization: $(UTILIZATION_BASE_DEF) not read"; exit 1; }
-	@awk '/^FIGURE placed_utilization_pct/ { print $$3 / 100; found = 1 } END { exit !found }' $(UTILIZATION_DIR)/base.log \
-	  > $(UTILIZATION_DIR)/base.txt || { echo "FAIL utilization: no figure for $(UTILIZATION_BASE_DEF)"; exit 1; }
-	@echo "utilization: $(UTILIZATION_BASE_DEF) $$(cat $(UTILIZATION_DIR)/base.txt)"
-	$(call utilization,eco,$$(cat $(UTILIZATION_DIR)/base.txt))
-endif
 
 # The check must fail a start of 60%.
 test-utilization:
@@ -442,3 +424,65 @@ test-r12-compare: $(R12_DIR)/rel10.trace $(R12_TRACE)
 	@grep -q '^FAIL r12_compare: .* line [0-9]* is not parsed' $(R12_DIR)/r12_cut_line.sed.trace.out
 	@grep -q '^FAIL r12_compare: .* is empty' $(R12_DIR)/empty.trace.out
 	@echo "test-r12-compare: the comparison failed the edited, cut and empty traces, as it must"
+
+# SWAP_ENABLE at six lanes, outside CI
+# The RTL runs at LANES = 6 under tests/cases/lanes_six_swap_tb.sv with the bench's
+# model, once for each seed: lines 0 to 2 go off and on while proposals are left over
+# at every vector.
+LANES_SIX_SWAP_SEEDS ?= 1 2 3
+LANES_SIX_SWAP_SOURCE ?= .
+LANES_SIX_SWAP_RUN ?= swap
+
+.PHONY: lanes-six-swap test-lanes-six-swap lanes-six-swap-case
+
+# $(1) run name, $(2) folder with design.json, rtl/ and tb/
+define lanes_six_swap
+	@rm -rf $(LANES_SIX_DIR)/$(1)
+	@mkdir -p $(LANES_SIX_DIR)/$(1)
+	@test -f $(2)/design.json || { echo "FAIL lanes_six_swap: no design in $(2)"; exit 1; }
+	@sed -E 's/^( *parameter int LANES = )[0-9]+;/\16;/' $(2)/rtl/nse_pkg.sv > $(LANES_SIX_DIR)/$(1)/nse_pkg.sv
+	@grep -q '^ *parameter int LANES = 6;' $(LANES_SIX_DIR)/$(1)/nse_pkg.sv \
+	  || { echo "FAIL lanes_six_swap: no LANES parameter in $(2)/rtl/nse_pkg.sv"; exit 1; }
+	$(call design_list,$(2),$(LANES_SIX_DIR)/$(1)/nse_pkg.sv,$(LANES_SIX_DIR)/$(1)/files.f)
+	@status=0; \
+	for seed in $(LANES_SIX_SWAP_SEEDS); do \
+	  log=$(LANES_SIX_DIR)/$(1)/seed$$seed.log; \
+	  echo "Six lanes with SWAP_ENABLE on $(if $(filter .,$(2)),the working tree,$(2)), seed $$seed"; \
+	  timeout $(LANES_SIX_LIMIT) $(SIM_CHECK) lanes_six_swap_tb +seed=$$seed $(2)/tb/nse_model_pkg.sv \
+	    tests/cases/lanes_six_swap_tb.sv -f $(LANES_SIX_DIR)/$(1)/files.f $(IHP_MODELS) > $$log 2>&1 \
+	    && run=0 || run=$$?; \
+	  grep -E '^(lanes_six_swap|PASS|FAIL)' $$log || true; \
+	  grep -E -A1 '^ERROR' $$log | head -20 || true; \
+	  if [ $$run -ne 0 ] || ! grep -q '^PASS lanes_six_swap' $$log; then \
+	    grep -q '^FAIL lanes_six_swap' $$log || echo "FAIL lanes_six_swap: seed $$seed ended with status $$run"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+lanes-six-swap: $(KIT_IHP)/kit.mk
+	$(call lanes_six_swap,swap,.)
+
+lanes-six-swap-case: $(KIT_IHP)/kit.mk
+	$(call lanes_six_swap,$(LANES_SIX_SWAP_RUN),$(LANES_SIX_SWAP_SOURCE))
+
+# The run must fail on the RTL with the monitor's mask taken out, which sends the
+# proposals of lines 0 to 2 and counts them as drops.
+LANES_SIX_SWAP_BAD := $(LANES_SIX_DIR)/swap_no_mask_src
+LANES_SIX_SWAP_EXPECT := ^FAIL cycle [0-9]+: proposal [0-9a-f]+ \(tone [0-9]+ line [0-2]\) is not in the model's list
+
+test-lanes-six-swap: $(KIT_IHP)/kit.mk
+	@rm -rf $(LANES_SIX_SWAP_BAD)
+	@mkdir -p $(LANES_SIX_SWAP_BAD)
+	@cp -r rtl tb design.json $(LANES_SIX_SWAP_BAD)/
+	@sed -f tests/cases/lanes_six_swap_no_mask.sed rtl/nse_monitor.sv > $(LANES_SIX_SWAP_BAD)/rtl/nse_monitor.sv
+	@! cmp -s rtl/nse_monitor.sv $(LANES_SIX_SWAP_BAD)/rtl/nse_monitor.sv \
+	  || { echo "FAIL lanes_six_swap: tests/cases/lanes_six_swap_no_mask.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory lanes-six-swap-case LANES_SIX_SWAP_SEEDS=1 LANES_SIX_SWAP_RUN=swap_no_mask \
+	  LANES_SIX_SWAP_SOURCE=$(LANES_SIX_SWAP_BAD) > $(LANES_SIX_DIR)/swap_no_mask.out 2>&1; then \
+	  cat $(LANES_SIX_DIR)/swap_no_mask.out; echo "test-lanes-six-swap: the run passed the RTL without the mask"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LANES_SIX_DIR)/swap_no_mask.out | head -4
+	@grep -Eq "$(LANES_SIX_SWAP_EXPECT)" $(LANES_SIX_DIR)/swap_no_mask.out
+	@echo "test-lanes-six-swap: the run failed the RTL without the mask, as it must"

@@ -12,8 +12,6 @@ steps=(
   "equivalence of the placed netlist:ci-equiv"
   "equivalence refuses a bad clock gate copy:test-equiv-split"
   "early sign-off of the placed layout:ci-early"
-  "release 1.2 bench, coverage and mutants:ci-eco-function"
-  "release 1.2 early sign-off of the patched netlist:ci-eco-early"
 )
 
 passed=0

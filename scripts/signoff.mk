@@ -9,16 +9,14 @@ SIGNOFF_TCL = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=flow/settings.tcl $(PN
 
 # whole sign-off
 # Every stage is asked for in order, so a clean checkout builds both kits' netlists and
-# release 1.1's layout to GDS, then the patched copy's netlists and the ECO's layout,
-# before the command and our own checks judge each level.
+# the layout to GDS before the command and our own checks judge it.
 layout-all:
 	$(MAKE) --no-print-directory kit synth synth-sky130
 	$(MAKE) --no-print-directory floorplan grid place cts shift-hold grt route eco final
-	$(MAKE) --no-print-directory eco-src eco-synth eco-synth-sky130 eco-layout
 
 # Each step runs even when one before it failed, and the target fails if any did. A
-# release run passes SIGNOFF_FLAGS=--release. The hand-off views are release 1.2's.
-SIGNOFF_LEVELS ?= nse nse_eco
+# release run passes SIGNOFF_FLAGS=--release.
+SIGNOFF_LEVELS ?= nse
 SIGNOFF_FAILED := $(BUILD)/integration/signoff.failed
 SIGNOFF_FLAGS ?=
 
@@ -103,7 +101,7 @@ test-feed-points:
 # Each corner's Liberty and SPEF are written in a session of their own, with only that
 # corner loaded, from the functional constraints without their input drivers. The views
 # take the netlists and the trace comparison that the flow and the checks have made.
-VIEWS := $(BUILD)/views$(if $(filter nse,$(LEVEL)),_nse)
+VIEWS := $(BUILD)/views
 VIEW_CORNERS ?= slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES ?= func shift
 MODEL_SDC := $(VIEWS)/model_sdc
@@ -111,7 +109,7 @@ VIEW_LOGS := $(VIEWS)/logs
 TRACE_REPORT := $(TRACE_DIR)/compare.log
 
 views:
-	@$(MAKE) --no-print-directory views-level LEVEL=nse_eco
+	@$(MAKE) --no-print-directory views-level
 
 .PHONY: views-level
 views-level:
@@ -222,11 +220,6 @@ views-check: $(VIEW_SDC_CHECKS)
 	    || { tail -5 $(VIEW_LOGS)/port_timing_$$name.log; echo "FAIL views_check: no port timing at $$name"; exit 1; }; \
 	done
 	$(call views_check,$(VIEWS)/nse.lef,)
-ifeq ($(LEVEL),nse_eco)
-	@echo "views_check: the abstract against release 1.1's layout"
-	@python3 scripts/views_check.py --def $(BUILD)/flow/nse_final.def --lef $(VIEWS)/nse.lef \
-	  --obstructions "$(VIEW_OBSTRUCTIONS)" --check-tolerance $(VIEW_CHECK_TOLERANCE_NS) --delay-tolerance $(VIEW_DELAY_TOLERANCE_NS)
-endif
 
 # The slack comparison must fail on a copy whose feq_valid arrives 0.5 ns later.
 test-views-sdc:
