@@ -41,13 +41,26 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [expr {double([[$lib findSite $site] getHeight]) / $dbu}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+if {[llength $die_outline] == 2} {
+  lassign $die_outline die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "die outline $die_outline does not put the core on the site and row grid"
+    }
+  }
+  puts [format "Outline fixed, start utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]

@@ -44,6 +44,9 @@ set start_utilization 0.53
 set placement_growth 1.0
 set aspect_ratio 1.5
 set core_margin 20.0
+# The chip has placed the block, so the die keeps release 1.2's outline, whatever the
+# netlist's area. Left empty, the core is sized from the cells as above.
+set die_outline {2463.84 1663.20}
 set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
