@@ -376,6 +376,36 @@ on copies and are not kept as make targets. ``make lanes-six-eco`` runs the patc
 lines 0 to 2 switched off and on while proposals are left over (review row R17), and ``make
 test-lanes-six-eco`` shows it failing on the RTL without the mask.
 
+Release 1.3
+-----------
+
+Release 1.3 must give release 1.2's value at every output port in every cycle. ``make release-compare``
+builds release 1.2's RTL from its commit (``RELEASE_1_2``, by default ``2dfff61``) by unpacking rtl/ and eco/
+and applying eco/rtl.patch, which must apply with no offset or fuzz. It then runs ``test=workload`` and
+``test=swapenable`` under scripts/trace_tb.sv with the working tree's bench, on that RTL and on the working
+tree's, and scripts/trace_compare.tcl requires the two traces of each test to be equal at all 11 output ports,
+``scan_out`` included, in every ``clk`` cycle. Every bench run must pass, and the traces must hold at least
+40,000 cycles of the workload and 5,000 of ``swapenable``. A missing, empty or short trace, a simulation that
+ends with an error or runs past 600 s, or a failing bench run fails the comparison. ``make
+test-release-compare`` runs it on a copy of the working tree's RTL whose power update sum gate closes one
+cycle early (tests/cases/release_compare_short_enable.sed), so that memory 3's lines lose their sums, and
+requires a port difference on both tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Check
+     - Design
+     - Result
+   * - ``make release-compare``
+     - ``2dfff61`` patched against the working tree with the RTL of ``eb86b28``
+     - Pass: 41,964 cycles of the workload and 5,688 of ``swapenable`` equal at every port.
+   * - ``make test-release-compare``
+     - the sum gate's enable one cycle short
+     - Both tests fail as required. ``swap_data`` first differs in cycle 15,297 of the workload and 1,539 of
+       ``swapenable``, and the bench stops each run after 20 failures.
+
 Not covered
 -----------
 

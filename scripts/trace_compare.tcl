@@ -44,13 +44,22 @@ puts "trace_compare: [file tail $reference_path] and [file tail $trace_path], $c
 dict for {port count} $port_differences {
   puts "trace_compare: $port differs in $count cycles"
 }
+
+# failures, each reported
+set failures {}
+if {$differences > 0} {
+  lappend failures "$differences of $cycles cycles differ"
+}
 if {[llength $reference] != [llength $trace]} {
-  fail "the traces end after [expr {[llength $reference] - 1}] and [expr {[llength $trace] - 1}] cycles"
+  lappend failures "the traces end after [expr {[llength $reference] - 1}] and [expr {[llength $trace] - 1}] cycles"
 }
 if {$cycles < $least_cycles} {
-  fail "only $cycles cycles recorded, at least $least_cycles expected"
+  lappend failures "only $cycles cycles recorded, at least $least_cycles expected"
 }
-if {$differences > 0} {
-  fail "$differences of $cycles cycles differ"
+foreach failure $failures {
+  puts "FAIL trace_compare: $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
 }
 puts "PASS trace_compare: $cycles cycles identical"
