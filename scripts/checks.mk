@@ -486,3 +486,62 @@ test-lanes-six-swap: $(KIT_IHP)/kit.mk
 	@grep -E '^FAIL' $(LANES_SIX_DIR)/swap_no_mask.out | head -4
 	@grep -Eq "$(LANES_SIX_SWAP_EXPECT)" $(LANES_SIX_DIR)/swap_no_mask.out
 	@echo "test-lanes-six-swap: the run failed the RTL without the mask, as it must"
+
+# clock-gate holds
+# A group whose gate is wider than its old load condition asserts that it holds while the
+# gate is closed. gate-holds runs the bench's runs that exercise two such groups on the
+# working tree, and test-gate-holds must see each assertion fail on a copy of the RTL whose
+# gate enable is narrowed below the group's load condition.
+GATE_HOLDS_DIR := $(CHECKS)/gate_holds
+GATE_HOLDS_FILE := rtl/nse_regs.sv
+GATE_HOLDS_CASES := gate_holds_swap_drops gate_holds_settings
+GATE_HOLDS_RUN_gate_holds_swap_drops := +test=backpressure +seed=2
+GATE_HOLDS_RUN_gate_holds_settings := +test=registers +seed=10
+GATE_HOLDS_EXPECT_gate_holds_swap_drops := swap_drops_held
+GATE_HOLDS_EXPECT_gate_holds_settings := settings_held
+
+.PHONY: gate-holds test-gate-holds gate-holds-case
+
+# $(1) run name, $(2) design folder, $(3) bench plusargs
+define gate_holds
+	@mkdir -p $(GATE_HOLDS_DIR)
+	@python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+	  $(2) > $(GATE_HOLDS_DIR)/$(1).f
+	@timeout $(CHECK_TIMEOUT) $(SIM_BENCH) nse_tb $(3) $(BENCH_FILES) -f $(GATE_HOLDS_DIR)/$(1).f $(IHP_MODELS) \
+	  > $(GATE_HOLDS_DIR)/$(1).log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E -A1 '^ERROR' $(GATE_HOLDS_DIR)/$(1).log | head -4 || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(GATE_HOLDS_DIR)/$(1).log; then \
+	  echo "FAIL gate_holds $(1): $(3) ended with status $$status"; \
+	  exit 1; \
+	fi; \
+	echo "PASS gate_holds $(1): $(3)"
+endef
+
+gate-holds: $(KIT_IHP)/kit.mk
+	$(call gate_holds,working_swap_drops,.,$(GATE_HOLDS_RUN_gate_holds_swap_drops))
+	$(call gate_holds,working_settings,.,$(GATE_HOLDS_RUN_gate_holds_settings))
+
+test-gate-holds: $(KIT_IHP)/kit.mk
+	@mkdir -p $(GATE_HOLDS_DIR)
+	@for case in $(GATE_HOLDS_CASES); do \
+	  if $(MAKE) --no-print-directory gate-holds-case GATE_HOLDS_CASE=$$case > $(GATE_HOLDS_DIR)/$$case.out 2>&1; then \
+	    cat $(GATE_HOLDS_DIR)/$$case.out; echo "test-gate-holds: the bench passed $$case"; exit 1; \
+	  fi; \
+	done
+	@for case in $(GATE_HOLDS_CASES); do \
+	  grep -E '^(FAIL|ERROR|  *Time)' $(GATE_HOLDS_DIR)/$$case.out | head -3; \
+	done
+	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_swap_drops)$$' $(GATE_HOLDS_DIR)/gate_holds_swap_drops.out
+	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_settings)$$' $(GATE_HOLDS_DIR)/gate_holds_settings.out
+	@echo "test-gate-holds: both narrowed gates failed their hold assertions, as they must"
+
+# the edit goes to a copy of the RTL, never to rtl/
+gate-holds-case:
+	@rm -rf $(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design
+	@mkdir -p $(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design
+	@cp -r rtl design.json $(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design/
+	@sed -f tests/cases/$(GATE_HOLDS_CASE).sed $(GATE_HOLDS_FILE) > $(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design/$(GATE_HOLDS_FILE)
+	@! cmp -s $(GATE_HOLDS_FILE) $(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design/$(GATE_HOLDS_FILE) \
+	  || { echo "FAIL gate_holds: tests/cases/$(GATE_HOLDS_CASE).sed changed nothing"; exit 1; }
+	$(call gate_holds,$(GATE_HOLDS_CASE),$(GATE_HOLDS_DIR)/$(GATE_HOLDS_CASE)_design,$(GATE_HOLDS_RUN_$(GATE_HOLDS_CASE)))
