@@ -425,6 +425,38 @@ test-r12-compare: $(R12_DIR)/rel10.trace $(R12_TRACE)
 	@grep -q '^FAIL r12_compare: .* is empty' $(R12_DIR)/empty.trace.out
 	@echo "test-r12-compare: the comparison failed the edited, cut and empty traces, as it must"
 
+# data windows of the sums, the snapshot and the lanes' power registers
+# A copy of the RTL has each window cut short by a cycle, and the workload must fail
+# on the assertion that holds that window's clock gates inside it.
+DATA_WINDOW_DIR := $(BUILD)/data_windows
+DATA_WINDOW_ASSERTIONS := nse_accum.sv:sum_window nse_accum.sv:snapshot_window nse_lane.sv:power_in_window
+
+.PHONY: test-data-windows
+
+test-data-windows: $(KIT_IHP)/kit.mk
+	@rm -rf $(DATA_WINDOW_DIR)
+	@mkdir -p $(DATA_WINDOW_DIR)
+	@cp -r rtl design.json $(DATA_WINDOW_DIR)/
+	@for unit in accum lane; do \
+	  sed -f tests/cases/data_window_$$unit.sed rtl/nse_$$unit.sv > $(DATA_WINDOW_DIR)/rtl/nse_$$unit.sv; \
+	  ! cmp -s rtl/nse_$$unit.sv $(DATA_WINDOW_DIR)/rtl/nse_$$unit.sv \
+	    || { echo "test-data-windows: tests/cases/data_window_$$unit.sed changed nothing"; exit 1; }; \
+	done
+	$(call design_list,$(DATA_WINDOW_DIR),$(DATA_WINDOW_DIR)/rtl/nse_pkg.sv,$(DATA_WINDOW_DIR)/files.f)
+	@if timeout $(CHECK_TIMEOUT) $(SIM_CHECK) trace_tb +trace=$(DATA_WINDOW_DIR)/short.trace $(R12_RUN) \
+	  -f $(DATA_WINDOW_DIR)/files.f $(IHP_MODELS) > $(DATA_WINDOW_DIR)/short.log 2>&1; then \
+	  echo "test-data-windows: the workload passed with every window a cycle short"; exit 1; \
+	fi
+	@for item in $(DATA_WINDOW_ASSERTIONS); do \
+	  file=$${item%%:*}; name=$${item#*:}; \
+	  line=$$(grep -n "$$name: assert property" $(DATA_WINDOW_DIR)/rtl/$$file | cut -d: -f1); \
+	  test -n "$$line" || { echo "test-data-windows: no assertion $$name in $$file"; exit 1; }; \
+	  grep -q "rtl/$$file:$$line:" $(DATA_WINDOW_DIR)/short.log \
+	    || { echo "test-data-windows: $$name did not fail"; exit 1; }; \
+	  echo "test-data-windows: $$name failed on its short window"; \
+	done
+	@echo "test-data-windows: every window cut short was refused, as it must"
+
 # SWAP_ENABLE at six lanes, outside CI
 # The RTL runs at LANES = 6 under tests/cases/lanes_six_swap_tb.sv with the bench's
 # model, once for each seed: lines 0 to 2 go off and on while proposals are left over
