@@ -18,6 +18,10 @@ global_route -start_incremental
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers go in after the slew repair, and a small one can be left driving a long
+# wire to a memory pin (a buf_1 over 400 um to A_DIN, 0.72 ns against 0.60), so their
+# nets are mended once more.
+repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -39,6 +43,7 @@ if {$limit_violations > 0} {
   global_route -start_incremental
   repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
   repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
