@@ -39,7 +39,7 @@ final: $(FLOW_BUILD)/nse_final.def $(FLOW_BUILD)/nse_final.gds
 
 $(FLOW_BUILD)/1_floorplan.sum: $(FLOW_NETLIST) FORCE
 	@$(STAMP) $@ '$(PNR) $(PNR_FLAGS) area $(FLOW_CELL_AREA_UM2)' $(FLOW_NETLIST) $(FLOW_COMMON) \
-	  flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl
+	  flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl doc/release_1_2_pins.def
 
 $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/1_floorplan.def &: $(FLOW_BUILD)/1_floorplan.sum
 	$(call flow_run,$(FLOW_BUILD)/1_floorplan,flow/floorplan.tcl,FLOW_NETLIST=$(FLOW_NETLIST) FLOW_CELL_AREA_UM2=$(FLOW_CELL_AREA_UM2))

@@ -87,3 +87,29 @@ foreach pattern $south_pins {
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# release 1.2's pins
+if {$pin_reference ne ""} {
+  set text [read [open $pin_reference]]
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_dbu
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section
+  set placed 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+)} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer xl yl xh yh]
+        || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} [string trim $entry] -> x y]} {
+      error "pin $name of $pin_reference is not read"
+    }
+    set centre [list [expr {($x + ($xl + $xh) / 2.0) / $reference_dbu}] [expr {($y + ($yl + $yh) / 2.0) / $reference_dbu}]]
+    set size [list [expr {double($xh - $xl) / $reference_dbu}] [expr {double($yh - $yl) / $reference_dbu}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    incr placed
+  }
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signal_ports} {
+    error "$pin_reference places $placed pins of $signal_ports"
+  }
+  puts "pins placed as in $pin_reference: $placed"
+}

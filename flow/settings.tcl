@@ -86,6 +86,10 @@ set west_pin_order {feq_tone feq_flags feq_valid feq_ready feq_data}
 set channel_a_pins {swap_valid swap_ready swap_data}
 set channel_b_pins {cov_valid cov_ready cov_last cov_group cov_data}
 set south_pins {pclk presetn apb_* rst_n test_mode scan_en}
+# The chip has placed the block on release 1.2's pins. The placer spreads the south pins
+# by their connections, which moves them with the netlist, so every pin is put back where
+# release 1.2 has it. Left empty, the pins stay where they are placed above.
+set pin_reference doc/release_1_2_pins.def
 set scan_in_port scan_in
 set scan_out_port scan_out
 set clock_port clk
