@@ -220,6 +220,7 @@ views-check: $(VIEW_SDC_CHECKS)
 	    || { tail -5 $(VIEW_LOGS)/port_timing_$$name.log; echo "FAIL views_check: no port timing at $$name"; exit 1; }; \
 	done
 	$(call views_check,$(VIEWS)/nse.lef,)
+	@$(MAKE) --no-print-directory views-check-release-1-2
 
 # The slack comparison must fail on a copy whose feq_valid arrives 0.5 ns later.
 test-views-sdc:
@@ -255,7 +256,13 @@ test-views-check:
 	@grep -q '^pin feq_valid on side south in the abstract, west in the DEF' $(VIEW_LOGS)/bad_views.out
 	@grep -q 'late_setup.lib: feq_valid setup rise from clk: model .* ns, block .* ns' $(VIEW_LOGS)/bad_views.out
 	@grep -q '^FAIL views_check' $(VIEW_LOGS)/bad_views.out
-	@echo "test-views-check: the check failed the moved pin and the changed arc, as it must"
+	@if python3 scripts/views_check.py --def $(RELEASE_1_2_PINS) --lef $(VIEW_LOGS)/moved_pin.lef \
+	  --obstructions "$(VIEW_OBSTRUCTIONS)" --check-tolerance $(VIEW_CHECK_TOLERANCE_NS) \
+	  --delay-tolerance $(VIEW_DELAY_TOLERANCE_NS) > $(VIEW_LOGS)/moved_pin_release_1_2.out; then \
+	  cat $(VIEW_LOGS)/moved_pin_release_1_2.out; echo "test-views-check: release 1.2's pins passed a moved pin"; exit 1; \
+	fi
+	@grep -q '^pin feq_valid on side south in the abstract, west in the DEF' $(VIEW_LOGS)/moved_pin_release_1_2.out
+	@echo "test-views-check: the check failed the moved pin and the changed arc, also against release 1.2's pins, as it must"
 
 .PHONY: views-check-bad
 views-check-bad:
