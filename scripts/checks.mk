@@ -111,17 +111,22 @@ reset-x-open-input:
 
 # clock tree of clk at every corner
 # The last layout stage is read, the final one once it exists, with sign-off's extracted
-# parasitics when they are newer than the layout.
+# parasitics when they are newer than the layout. The mean arrival at each interface's port
+# registers is held to release 1.2's, on which the chip balanced its clock.
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))))
 CLOCK_DIR := $(CHECKS)/clock
 CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_INSERTION_NS ?= 2.7
 CLOCK_SKEW_NS ?= 0.6
 CLOCK_CORNERS ?= slow typ fast
+CLOCK_PORT_REFERENCE ?= scripts/clock_ports_release_1_2.tsv
+CLOCK_PORT_TOLERANCE_NS ?= 0.1
 CLOCK_TCL = CHECK_SDC=constraints/nse_func.sdc KIT_TCL=$(KIT_IHP)/kit.tcl CLOCK_DEF=$(CLOCK_DEF) \
-  CLOCK_OWN_SPEF=$(CLOCK_DIR)/nse.spef $(CHECK_OPENROAD) scripts/clock_tree.tcl
+  CLOCK_OWN_SPEF=$(CLOCK_DIR)/nse.spef CLOCK_PORT_TOLERANCE_NS=$(CLOCK_PORT_TOLERANCE_NS) \
+  $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
-# $(1) run name, $(2) corners, $(3) skew limit
+# $(1) run name, $(2) corners, $(3) skew limit, $(4) reference of the port registers,
+# $(5) non-empty to record the port figures in $(CLOCK_DIR)/$(1)_CORNER.tsv instead
 define clock_tree
 	$(call need,clock_tree,$(CLOCK_DEF))
 	@mkdir -p $(CLOCK_DIR)
@@ -132,6 +137,7 @@ define clock_tree
 	  spef=$$(ls -t $(CLOCK_PARASITICS)/$$name.spef 2>/dev/null | head -1 || true); \
 	  if [ -n "$$spef" ] && [ "$$spef" -ot "$(CLOCK_DEF)" ]; then spef=; fi; \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(3) \
+	    CLOCK_PORT_REFERENCE=$(4) CLOCK_PORT_RECORD=$(if $(5),$(CLOCK_DIR)/$(1)_$$corner.tsv) \
 	    $(CLOCK_TCL) > $(CLOCK_DIR)/$(1)_$$corner.log 2>&1 \
 	    && status=0 || status=$$?; \
 	  grep -E '^(clock_tree|PASS|FAIL)' $(CLOCK_DIR)/$(1)_$$corner.log || true; \
@@ -144,9 +150,25 @@ define clock_tree
 endef
 
 clock-tree: $(KIT_IHP)/kit.tcl
-	$(call clock_tree,clock,$(CLOCK_CORNERS),$(CLOCK_SKEW_NS))
+	$(call clock_tree,clock,$(CLOCK_CORNERS),$(CLOCK_SKEW_NS),$(CLOCK_PORT_REFERENCE),)
 
-# The check must fail a skew limit of 1 ps at the slow corner.
+# Release 1.2's port figures are written once, from its layout and sign-off's parasitics:
+#   make clock-port-reference CLOCK_DEF=... CLOCK_PARASITICS=... CLOCK_REFERENCE_LAYOUT="..."
+.PHONY: clock-port-reference
+clock-port-reference: $(KIT_IHP)/kit.tcl
+	@test -n "$(CLOCK_REFERENCE_LAYOUT)" || { echo "FAIL clock_tree: CLOCK_REFERENCE_LAYOUT names no layout"; exit 1; }
+	$(call clock_tree,reference,$(CLOCK_CORNERS),$(CLOCK_SKEW_NS),,record)
+	@{ echo "# Mean clock arrival at the port registers of $(CLOCK_REFERENCE_LAYOUT)"; \
+	  echo "# written by make clock-port-reference (scripts/clock_tree.tcl) from $(notdir $(CLOCK_DEF))"; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    sed -n "s/^clock_tree $$corner: parasitics /# $$corner: parasitics /p" $(CLOCK_DIR)/reference_$$corner.log; \
+	  done; \
+	  printf 'corner\tinterface\tclock\tregisters\tmean_ns\tparasitics\n'; \
+	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_DIR)/reference_$$corner.tsv; done; } > $(CLOCK_PORT_REFERENCE)
+	@cat $(CLOCK_PORT_REFERENCE)
+
+# The check must fail a skew limit of 1 ps at the slow corner, and port registers whose
+# reference lies 150 ps later than their measured mean.
 test-clock-tree: $(KIT_IHP)/kit.tcl
 	@mkdir -p $(CLOCK_DIR)
 	@if $(MAKE) --no-print-directory clock-tree-tight > $(CLOCK_DIR)/tight.out 2>&1; then \
@@ -155,10 +177,23 @@ test-clock-tree: $(KIT_IHP)/kit.tcl
 	@grep -E '^FAIL' $(CLOCK_DIR)/tight.out
 	@grep -Eq '^FAIL clock_tree slow: .* skew [0-9.]+ ns \(limit 0.00\)' $(CLOCK_DIR)/tight.out
 	@echo "test-clock-tree: the check failed the 1 ps skew limit, as it must"
+	@test -s $(CLOCK_DIR)/tight_slow.tsv || { cat $(CLOCK_DIR)/tight.out; echo "test-clock-tree: no port figures recorded"; exit 1; }
+	@awk -f tests/cases/clock_ports_late_export.awk $(CLOCK_DIR)/tight_slow.tsv > $(CLOCK_DIR)/late_export.tsv
+	@if $(MAKE) --no-print-directory clock-tree-late-export > $(CLOCK_DIR)/late_export.out 2>&1; then \
+	  cat $(CLOCK_DIR)/late_export.out; echo "test-clock-tree: the check passed export registers 150 ps early"; exit 1; \
+	fi
+	@grep -E '^(FAIL|clock_tree slow: [a-z]+ mean)' $(CLOCK_DIR)/late_export.out
+	@grep -Eq '^FAIL clock_tree slow: mean clk arrival at the export ports moved -0.150 ns' $(CLOCK_DIR)/late_export.out
+	@! grep -E '^FAIL clock_tree slow: .*(feq|swap|apb) ports' $(CLOCK_DIR)/late_export.out
+	@test $$(grep -Ec '^clock_tree slow: (feq|swap|apb) mean .* moved [+-]0.000 ns' $(CLOCK_DIR)/late_export.out) -eq 3
+	@echo "test-clock-tree: the check failed the export registers 150 ps from the reference, as it must"
 
-.PHONY: clock-tree-tight
+.PHONY: clock-tree-tight clock-tree-late-export
 clock-tree-tight:
-	$(call clock_tree,tight,slow,0.001)
+	$(call clock_tree,tight,slow,0.001,,record)
+
+clock-tree-late-export:
+	$(call clock_tree,late_export,slow,$(CLOCK_SKEW_NS),$(CLOCK_DIR)/late_export.tsv,)
 
 # utilization of the placed design
 # The core holds the netlist at the 53% start with nothing added for placement, as the die
