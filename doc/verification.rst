@@ -406,6 +406,60 @@ requires a port difference on both tests.
      - Both tests fail as required. ``swap_data`` first differs in cycle 15,297 of the workload and 1,539 of
        ``swapenable``, and the bench stops each run after 20 failures.
 
+Memory power
+------------
+
+Sign-off's power check charges each memory macro's access energy on the rising edge of A_CLK, under
+conditions on A_MEN, A_WEN and A_REN, and it takes the probability of each condition as the product of the
+three pins' probabilities. Release 1.2's wrapper drove A_REN as the inverted write select, so the product was
+close. Release 1.3's wrapper drives A_WEN and A_REN only with A_MEN, so the product undercounts every access
+by about the fraction of cycles in which the macro is busy. ``make memory-power`` puts counted edges in place
+of that product. It runs ``test=workload`` with seed 1, the run that sign-off's power uses, on the working
+tree's RTL under scripts/memory_power_tb.sv, which counts the rising edges of each of the nine macros in each
+of the eight states of the three pins. scripts/memory_power.py charges every edge with the energy that the
+macro's typical Liberty gives for its state and divides by the run's length. It forms sign-off's A_CLK share
+again from sign-off's activity file by the product rule, replaces it with the counted one, and judges the
+corrected total against ``MEMORY_POWER_GOAL_MW`` (38.0 mW). ``MEMORY_POWER_SIGNOFF`` names the sign-off
+folder (build/signoff/nse by default), and ``MEMORY_POWER_COMMIT`` runs a commit's RTL instead.
+
+The check fails on a missing or unparsed input, a macro without counts, a macro whose edges do not add up to
+the run's cycles, more than four edges with a pin unknown (the first edge of the run has them), a Liberty
+whose A_CLK lacks one of the eight conditions or draws energy on its falling edge, a run more than 1% longer
+or shorter than sign-off's workload, and macro rows of the power table that do not add up to
+macro_power_mw. The counts are the same when the pins are sampled at the falling edge before each rising
+edge. We checked once, by hand, that the rest of each macro's internal power in sign-off's table is what its
+other pins draw, on all nine macros of both layouts below, to 1 nW. ``make test-memory-power`` first
+requires the unedited inputs to pass with a goal of 1,000 mW, then a failure on its own line for each case:
+a macro left out of the counts, the tone table's read edges set to zero, a counts line cut short, a Liberty
+cut off inside A_CLK, a Liberty without the read condition (tests/cases/memory_power_*.sed), a missing
+report, and a goal of 1.0 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Layout and RTL
+     - sign-off macros (mW)
+     - corrected macros (mW)
+     - sign-off total (mW)
+     - corrected total (mW)
+   * - release 1.2's function, RTL of ``eb86b28``
+     - 10.753
+     - 10.747
+     - 42.538
+     - 42.532
+   * - release 1.3's first layout, working tree's RTL
+     - 2.399
+     - 10.246
+     - 23.581
+     - 31.429
+
+Every run counts 41,964 cycles, against 41,973 in sign-off's run of the netlist. Both RTLs make the same
+accesses (for example 3,124 reads and 1,048 writes of the tone table, and 1,360 reads and 1,878 writes of
+covariance memory 0). Counted A_CLK power is 9.553 mW on release 1.2's RTL, of which 0.50 mW is idle edges
+with A_WEN or A_REN high, against 9.559 mW that sign-off forms. On release 1.3's RTL it is 9.053 mW against
+sign-off's 1.205 mW.
+
 Not covered
 -----------
 

@@ -1,0 +1,1 @@
+/when : "A_MEN  & !A_WEN & A_REN";/,$d

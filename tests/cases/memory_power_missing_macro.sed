@@ -1,0 +1,1 @@
+/^u_mem_cov_2\.u_macro /d
