@@ -188,6 +188,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include scripts/power.mk
 
 # CI steps on the placed layout, after the flow's folders are known
 .PHONY: ci-function ci-equiv ci-early

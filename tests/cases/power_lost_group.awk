@@ -1,0 +1,3 @@
+# counts without the first register group
+/^group / && !dropped { dropped = 1; next }
+{ print }
