@@ -190,6 +190,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 -include scripts/release_compare.mk
 -include scripts/memory_power.mk
 -include scripts/signoff.mk
+-include scripts/power.mk
 
 # CI steps on the placed layout, after the flow's folders are known
 .PHONY: ci-function ci-equiv ci-early
