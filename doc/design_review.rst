@@ -283,3 +283,65 @@ simulation are named as ``+next`` gives them, after the run they follow.
      - The six-lane short run is kept on the patched RTL, with lines 0 to 2 switched off and on while a
        vector's proposals are left over.
      - ``make lanes-six-eco`` (seeds 1 to 3), outside CI, run record "Release 1.2 ECO"
+
+Findings on release 1.3
+-----------------------
+
+Release 1.3 recovers power with release 1.2's function, ports, outline and pins. Its plan was reviewed by
+counting the RTL's flip-flops by group and clock, and by working each measure through release 1.2's sign-off
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The plan read the 18.4 mW of sequential power as clock-pin power and named the ports, the power update
+       and the monitor for gating. Counting the RTL gives 7,341 flip-flop bits, about 5,600 of them already
+       behind 74 clock gates. Only about 1,740 run free, at most 4.4 mW of clock-pin power, and gating the
+       low-rate ones (about 890 ``clk`` and 75 ``pclk`` bits) saves about 2.3 mW, against the 4.45 mW that
+       a target of 38.5 mW needed. The rest is on the data side, since the lane totals change in every
+       cycle and each bit reaches about 19 D pins at about 0.02 pJ a change.
+     - high
+     - The plan gates the free groups only, adds data-side measures and the memories' idle selects, and
+       names for each measure the rows of the measured table that justify it. Sign-off's power by instance
+       of release 1.2's release run then showed 4.9 uW for a free-running flip-flop that never loads, twice
+       the estimate, and 5.7 mW in the gated sums and snapshot from their D pins. Gating the low-rate groups
+       is then worth about 3.8 mW and the snapshot's D pins about 2.2 mW, and the target is 38.0 mW.
+     - Power table of the measured release 1.2 layout and of release 1.3's, by unit, class and register
+       group (``make power-table``), run records "Release 1.3 power measurement" and "Release 1.3
+       sign-off", and sign-off power against its goal
+   * - R19
+     - The lock still held release 1.1's RTL and testbench and the limits of the ECO's level. Folding
+       release 1.2 into the RTL and gating the units would fail the lock check in CI on the first landing,
+       and a level that leaves main would leave its limits locked.
+     - medium
+     - The RTL and the ECO level's limits leave the lock, and the lock's testbench and model become release
+       1.2's patched ones. The constraints stay locked.
+     - ``signoff lock`` in CI
+   * - R20
+     - A tree rebuilt with new gates can move the clock arrival at the port registers by far more than the
+       insertion and skew limits show (from release 1.0 to 1.1 the insertion at slow went from 1.817 to
+       2.389 ns). The block still signs off, because its port budgets count from its own mean arrival, but
+       export data would reach the coefficient engine later than the timing model on which the chip
+       balanced its clock.
+     - medium
+     - The mean ``clk`` arrival at each interface's port registers, and ``pclk``'s at the APB's, stays
+       within 100 ps of release 1.2's at each corner.
+     - Own clock-tree check, port register arrivals against release 1.2's at three corners
+       (``make clock-tree``)
+   * - R21
+     - The wrapper drove ``A_REN`` from the inverted write select, so an idle macro sat with ``A_MEN`` low
+       and ``A_WEN`` or ``A_REN`` high, which the Liberty charges 0.35 to 0.55 pJ at each clock edge. With
+       each macro busy in about 12% of the cycles, that is about 0.5 mW over the nine macros, where the
+       plan took idle memories to draw nothing.
+     - low
+     - The IHP wrapper drives ``A_WEN`` and ``A_REN`` only together with ``A_MEN``, and the macro's input
+       timing is checked again.
+     - Sign-off power (macro power before and after) and slack at the macro pins, run record "Release 1.3
+       sign-off"

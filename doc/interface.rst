@@ -6,6 +6,9 @@ register port and the test port. This page gives every port and register, the nu
 and the outcome wherever two requests can meet on one address or resource. Functions and formats are
 derived in the specification (the design's own document, "Noise spectrum estimator specification").
 
+Release 1.3 is a power recovery. It keeps every port, register, timing arc and latency of release 1.2, so
+everything on this page holds for both releases.
+
 Clocks and resets
 -----------------
 
@@ -236,8 +239,9 @@ leaves them as they are.
      - ID
      - RO
      - 0x4E53_02xx
-     - Bits 31 to 16 identify the block. Bits 15 to 8 give the version, 0x02 from release 1.2 (0x01 in
-       releases 1.0 and 1.1), so that firmware can tell whether SWAP_ENABLE is there. Bits 7 to 0 give LANES.
+     - Bits 31 to 16 identify the block. Bits 15 to 8 give the version, 0x02 in releases 1.2 and 1.3 (0x01
+       in releases 1.0 and 1.1), so that firmware can tell whether SWAP_ENABLE is there. Release 1.3 keeps
+       0x02 because its register map is that of release 1.2. Bits 7 to 0 give LANES.
    * - 0x004
      - CONTROL
      - RW

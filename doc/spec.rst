@@ -369,6 +369,12 @@ at an edge gives its word after that edge, held until the next read, and a write
 was. The BIST inputs are tied inactive and A_DLY is tied high. On sky130 each wrapper holds two
 ``sky130_sram_2kbyte_1rw1r_32x512_8``, one for each half, using only the read-write port.
 
+On IHP the wrapper drives A_WEN and A_REN only together with A_MEN. A write raises A_MEN and A_WEN, a read
+raises A_MEN and A_REN, and an idle macro sees all three low. The macro's Liberty charges clock energy at
+every edge where either select is high, even with A_MEN low, and release 1.2 drove A_REN from the inverted
+write select, so its idle macros paid it. The accesses are the same as before, and the sky130 wrapper is
+unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -450,11 +456,160 @@ synchronizers, so the resets act directly in scan test.
 Clock gating and scan
 ---------------------
 
-Register groups that load together under one enable, such as the input register, the error registers and the
-snapshot bank, are clocked through ``nse_clock_gate`` (``sg13g2_slgcp_1`` on IHP) with ``scan_en`` as the
-test enable. Full scan uses 8 chains of balanced length. Flip-flops are swapped for scan flip-flops after the
-floorplan and stitched by location after a first global placement. The ``pclk`` flip-flops sit in one chain
-behind a lockup latch, and no chain ends on the first stage of a synchronizer.
+Each clock gate is an instance of ``nse_clock_gate`` in the RTL, which holds ``sg13g2_slgcp_1`` on IHP and
+``sky130_fd_sc_hd__sdlclkp_1`` on sky130. Its test enable is ``scan_en``, so a shift clocks all flip-flops.
+The gates stay in the wrapper, so synthesis keeps their instance names. A gate's enable is the load condition
+of its group, taken from flip-flops or a short decode of them. The gate sits ahead of its group's leaf
+buffers, so its clock pin sees an earlier edge than the group's, and the enable must meet the gate's setup
+check against that edge.
+
+Release 1.2 gates the datapath's groups that load together under one enable, 74 gates in its RTL: the input
+register, the error registers, the running sums and the snapshot bank (a gate for each slot cycle), the power
+update's banks, sums and codes, the memory ports' registers, the monitor's banks and proposal FIFO, and the
+averager's stages and export FIFO. Release 1.3 adds 38 gates in front of the low-rate groups that ran free,
+982 bits in all. Each enable is the old load condition of its group, with the exceptions described after
+the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register group
+     - Bits
+     - Clock
+     - Gates
+     - The gate opens on
+   * - Register file
+     - THRESHOLD_b, D_b and A_b (no A_15)
+     - 464
+     - ``clk``
+     - 15, one for each size b
+     - a write to THRESHOLD_b, or the core reset
+   * - Register file
+     - MEM_DATA
+     - 64
+     - ``clk``
+     - 2, one for each half
+     - a finished read command, or a write to that half
+   * - Register file
+     - read data and error of the register bus
+     - 33
+     - ``clk``
+     - 1
+     - each register access
+   * - Register file
+     - GROUP_DROPS
+     - 16
+     - ``clk``
+     - 1
+     - a write to it, or a dropped group while the count is below 0xFFFF
+   * - Register file
+     - SWAP_DROPS
+     - 16
+     - ``clk``
+     - 1
+     - a write to it, or a cycle in which the monitor drops proposals
+   * - Register file
+     - SWAP_ENABLE
+     - 8
+     - ``clk``
+     - 1
+     - a write to it, or the core reset
+   * - Register file
+     - MEM_ADDRESS
+     - 9
+     - ``clk``
+     - 1
+     - a write to it
+   * - Register file
+     - settings: CONTROL, MEM_SELECT and the command kind
+     - 13
+     - ``clk``
+     - 1
+     - any accepted register write
+   * - APB bridge
+     - hold words: address, write flag and write data
+     - 43
+     - ``pclk``
+     - 1
+     - the start of a transfer
+   * - APB bridge
+     - reply: ``apb_prdata`` and ``apb_pslverr``
+     - 33
+     - ``pclk``
+     - 1
+     - the end of a transfer, with ``apb_pready``
+   * - APB bridge
+     - transfer words into the core
+     - 43
+     - ``clk``
+     - 1
+     - the core taking a request
+   * - APB bridge
+     - result held for the bridge: read data and error
+     - 33
+     - ``clk``
+     - 1
+     - a finished or refused access
+   * - Input stage
+     - group state: open and complete flags, group, previous tone, modes, group number
+     - 29
+     - ``clk``
+     - 1
+     - the group decision at edge 1 of an accepted vector
+   * - Covariance averager
+     - group number and k_cov of the group being averaged
+     - 9
+     - ``clk``
+     - 1
+     - the start of a group
+   * - Memory control
+     - word counter of the clear and of fills
+     - 9
+     - ``clk``
+     - 1
+     - each step of the clear, or a granted fill access
+   * - Lanes
+     - power registers, 20 bits a line
+     - 160
+     - ``clk``
+     - 8, one for each line
+     - the lane's product cycle of entry 28 + l
+
+Three enables are not the old load condition of their group. The settings clock runs on any accepted write,
+and CONTROL, MEM_SELECT and the command kind keep their own load conditions behind it. The input stage's
+group number loads only when a group finishes, behind the gate of the whole group state. SWAP_DROPS used to
+add the monitor's drop count in each cycle, and its gate now opens only on a write or a drop, the cycles that
+can change it. For these three the RTL asserts that the registers hold their value whenever the gate is
+closed.
+
+Groups that load in each cycle stay free-running, because a gate would save nothing there. These are the
+lanes' operand, multiplier and product registers and the sums' pick registers. The rest of the control state
+is a few bits a group and also runs free, and synchronizer flip-flops are never gated.
+
+SWAP_ENABLE and the remove thresholds D_b reset to ones, so their gates are also open while the core reset
+is asserted. A two-state simulation starts all registers at zero, and a reset held low from time zero has
+no falling edge, so these registers take their reset value only at a clock edge during the reset. Behind a
+closed gate they would leave the reset at zero. In silicon the reset acts asynchronously anyway, and the open
+gate costs only the clock edges of the reset.
+
+A gate stops the clock pins of its group but not the D pins, and the lane totals change from cycle to
+cycle. Each lane total (2 x 25 bits) reaches nine or ten running sums and as many snapshot entries. The
+totals therefore reach both banks through an AND with a load window, and outside the window the banks' D
+pins sit at zero.
+
+* The snapshot bank sees the totals only in the ten sum cycles of a vector that finishes a group.
+* The running sums are split into two halves by slot cycle. Entries 0 to 14 (cycles 0 to 4) see the totals
+  only in those cycles of a vector that writes the sums, and entries 15 to 27 (cycles 5 to 9) only in theirs.
+* Each lane's power registers see the real part of its product only in the product cycles that load one of
+  them, which fall in cycles 9 to 11 of the slot at three lanes.
+
+Each window covers all cycles in which its gates open, so each load takes the same value as before. The RTL
+asserts that each sum, snapshot and power gate opens only inside its window.
+
+Full scan uses 8 chains of balanced length. Flip-flops are swapped for scan flip-flops after the floorplan
+and stitched by location after a first global placement. The ``pclk`` flip-flops sit in one chain behind a
+lockup latch, and no chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
@@ -850,3 +1005,24 @@ The patch is planned at about 70 cells: the eight flip-flops, about 40 gates of 
 gating, and the buffers and diodes that repair the tapped nets. Many of the register bus's nets already drive
 the Liberty's fanout limit of 8. Its own goals are no release 1.1 cell moved, at most 200 cells added and at
 most 200 nets rerouted. The run record "Release 1.2 ECO" gives the figures of the layout.
+
+Release 1.3, power recovery
+---------------------------
+
+Release 1.3 lowers the block's power on the sustained workload at the typical corner, and changes nothing
+that the chip sees. It is built from the RTL, in which release 1.2's SWAP_ENABLE change now stands in place,
+so the ECO's patch and layout stages have left the build. Release 1.2 is still built from its own commit.
+
+The power measures are all in the RTL. We put 38 clock gates in front of 982 bits of low-rate registers that
+ran free, and let the running sums, the snapshot bank and the lanes' power registers see their data only
+inside their load windows (section "Clock gating and scan"). The IHP memory wrapper holds both selects low on
+an idle macro (section "Memories"). The floorplan no longer sizes the core from the netlist. It takes release
+1.2's die of 2,463.84 x 1,663.20 um as given, so the memories stand where release 1.2 has them.
+
+Every output port gives release 1.2's value in every cycle, and ``make release-compare`` compares the two
+RTLs on the sustained workload and the SWAP_ENABLE test. Ports, registers, the export latency of 8 cycles and
+the constraints are those of release 1.2. The register map does not change, so the ID keeps version 0x02.
+The chip has placed the block, so the layout keeps release 1.2's outline, macro placement and pin positions,
+and the mean clock arrival at each interface's port registers must stay within 100 ps of release 1.2's at
+each corner. The power figures before and after, by unit and by class, are in the README and in the run
+records "Release 1.3 power measurement" and "Release 1.3 sign-off".
