@@ -125,7 +125,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [snake [lrange $strip 0 [expr {$half - 1}]] $scan_band_height 0] \
     [snake [lrange $strip $half end] $scan_band_height 1]]
   if {$chain == $lockup_chain && [llength $lockup_flops] > 0} {
-    set order [concat [snake $lockup_flops $scan_band_height 0] [list lockup] $order]
+    # The lockup latch is no scan flop, so a synchronizer's first stage ahead of it
+    # would feed two cells. The last pclk flop that is none goes last.
+    set lockup_order [snake $lockup_flops $scan_band_height 0]
+    set index [expr {[llength $lockup_order] - 1}]
+    while {$index > 0 && [first_stage [lindex $lockup_order $index 0]]} {
+      incr index -1
+    }
+    if {$index < [llength $lockup_order] - 1} {
+      set lockup_order [concat [lreplace $lockup_order $index $index] [list [lindex $lockup_order $index]]]
+    }
+    set order [concat $lockup_order [list lockup] $order]
   }
 
   # A chain must not end on the first stage of a synchronizer, whose output would
