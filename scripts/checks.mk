@@ -556,16 +556,18 @@ test-lanes-six-swap: $(KIT_IHP)/kit.mk
 
 # clock-gate holds
 # A group whose gate is wider than its old load condition asserts that it holds while the
-# gate is closed. gate-holds runs the bench's runs that exercise two such groups on the
+# gate is closed. gate-holds runs the bench's runs that exercise three such groups on the
 # working tree, and test-gate-holds must see each assertion fail on a copy of the RTL whose
 # gate enable is narrowed below the group's load condition.
 GATE_HOLDS_DIR := $(CHECKS)/gate_holds
 GATE_HOLDS_FILE := rtl/nse_regs.sv
-GATE_HOLDS_CASES := gate_holds_swap_drops gate_holds_settings
+GATE_HOLDS_CASES := gate_holds_swap_drops gate_holds_settings gate_holds_thresholds
 GATE_HOLDS_RUN_gate_holds_swap_drops := +test=backpressure +seed=2
 GATE_HOLDS_RUN_gate_holds_settings := +test=registers +seed=10
+GATE_HOLDS_RUN_gate_holds_thresholds := +test=registers +seed=10
 GATE_HOLDS_EXPECT_gate_holds_swap_drops := swap_drops_held
 GATE_HOLDS_EXPECT_gate_holds_settings := settings_held
+GATE_HOLDS_EXPECT_gate_holds_thresholds := thresholds_held
 
 .PHONY: gate-holds test-gate-holds gate-holds-case
 
@@ -588,6 +590,7 @@ endef
 gate-holds: $(KIT_IHP)/kit.mk
 	$(call gate_holds,working_swap_drops,.,$(GATE_HOLDS_RUN_gate_holds_swap_drops))
 	$(call gate_holds,working_settings,.,$(GATE_HOLDS_RUN_gate_holds_settings))
+	$(call gate_holds,working_thresholds,.,$(GATE_HOLDS_RUN_gate_holds_thresholds))
 
 test-gate-holds: $(KIT_IHP)/kit.mk
 	@mkdir -p $(GATE_HOLDS_DIR)
@@ -601,7 +604,8 @@ test-gate-holds: $(KIT_IHP)/kit.mk
 	done
 	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_swap_drops)$$' $(GATE_HOLDS_DIR)/gate_holds_swap_drops.out
 	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_settings)$$' $(GATE_HOLDS_DIR)/gate_holds_settings.out
-	@echo "test-gate-holds: both narrowed gates failed their hold assertions, as they must"
+	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_thresholds)$$' $(GATE_HOLDS_DIR)/gate_holds_thresholds.out
+	@echo "test-gate-holds: the three narrowed gates failed their hold assertions, as they must"
 
 # the edit goes to a copy of the RTL, never to rtl/
 gate-holds-case:
