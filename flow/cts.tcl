@@ -48,6 +48,35 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# pclk at its registers
+# The chip balanced its clocks on release 1.2, whose pclk tree reached its registers
+# 0.74 ns after the port at this stage. Gating the APB words can leave the tree
+# shallower (0.59 ns in one layout, 0.12 ns early at the APB registers once routed), so
+# buffers ahead of its root bring the mean arrival back into line.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set pclk_sinks [all_registers -clock [get_clocks pclk] -clock_pins]
+set pclk_loads [get_pins -of_objects [get_nets -of_objects [get_ports pclk]] -filter "direction==input"]
+set pclk_box [[$block findBTerm pclk] getBBox]
+set added 0
+while {$added < $pclk_root_buffers && [mean_arrival $pclk_sinks] < $pclk_arrival_ns - $pclk_arrival_tolerance_ns} {
+  set buffer [insert_buffer -buffer_cell $pclk_root_buffer -load_pins $pclk_loads \
+    -location [list [expr {[$pclk_box xMin] / $dbu}] [expr {[$pclk_box yMax] / $dbu + 5.0}]] \
+    -buffer_name pclk_root -net_name pclk_root]
+  set_dont_touch $buffer
+  set pclk_loads [get_pins -of_objects $buffer -filter "direction==input"]
+  estimate_parasitics -placement
+  incr added
+}
+puts [format "pclk registers at %.3f ns after %d root buffers" [mean_arrival $pclk_sinks] $added]
+detailed_placement
+estimate_parasitics -placement
 report_clock_trees
 
 # timing and hold repair
