@@ -111,11 +111,10 @@ puts [format "FIGURE clock_skew_%s_ns %.3f" $corner $skew]
 # port registers of each interface
 # A group holds the flip-flops of its clock that its input ports reach and that reach its
 # output ports. Memory pins and clock gate enables on those paths are left out, as in
-# sign-off's mean arrival. The export group is the registers that launch the export data,
-# without the several hundred that cov_ready reaches.
+# sign-off's mean arrival.
 set interfaces {
   feq    clk  {feq_*}
-  export clk  {cov_valid cov_data* cov_group* cov_last}
+  export clk  {cov_*}
   swap   clk  {swap_*}
   apb    pclk {apb_*}
 }
