@@ -64,15 +64,19 @@ proc mean_arrival {pins} {
 set pclk_sinks [all_registers -clock [get_clocks pclk] -clock_pins]
 set pclk_loads [get_pins -of_objects [get_nets -of_objects [get_ports pclk]] -filter "direction==input"]
 set pclk_box [[$block findBTerm pclk] getBBox]
-set added 0
-while {$added < $pclk_root_buffers && [mean_arrival $pclk_sinks] < $pclk_arrival_ns - $pclk_arrival_tolerance_ns} {
+set pclk_buffers {}
+while {[llength $pclk_buffers] < $pclk_root_buffers
+       && [mean_arrival $pclk_sinks] < $pclk_arrival_ns - $pclk_arrival_tolerance_ns} {
   set buffer [insert_buffer -buffer_cell $pclk_root_buffer -load_pins $pclk_loads \
     -location [list [expr {[$pclk_box xMin] / $dbu}] [expr {[$pclk_box yMax] / $dbu + 5.0}]] \
     -buffer_name pclk_root -net_name pclk_root]
-  set_dont_touch $buffer
+  lappend pclk_buffers $buffer
   set pclk_loads [get_pins -of_objects $buffer -filter "direction==input"]
   estimate_parasitics -placement
-  incr added
+}
+set added [llength $pclk_buffers]
+foreach buffer $pclk_buffers {
+  set_dont_touch $buffer
 }
 puts [format "pclk registers at %.3f ns after %d root buffers" [mean_arrival $pclk_sinks] $added]
 detailed_placement
