@@ -25,7 +25,10 @@ set corner_libs [dict create \
 
 # timing
 set ocv_derate 0.05
-set test_controls {scan_en test_mode}
+# Only the scan enable is left free behind the functional constraints. test_mode selects
+# nothing but the reset bypass, and freed, its removal checks had hold repair pad the
+# reset tree that the synchronized reset shares, 1.5 ns of its recovery in one layout.
+set test_controls {scan_en}
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
 set clock_gate_enable GATE
@@ -35,6 +38,10 @@ set register_data_pin D
 # took its registers 0.5 ns past the rest of the tree (run clock_gate_split).
 set clock_gate_split_um 250.0
 set clock_gate_min_group 8
+# The column memories part the core into channels, and a gate gets a copy for each channel
+# that its registers lie in; memories back to back, closer than the gap, form one band.
+set clock_gate_band_memories {u_mem_power_0 u_mem_power_1 u_mem_power_2 u_mem_power_3 u_mem_cov_0 u_mem_cov_1 u_mem_cov_2 u_mem_cov_3}
+set clock_gate_band_gap_um 40.0
 
 # floorplan
 set start_utilization 0.53

@@ -48,10 +48,10 @@ proc read_constraints {} {
     error "constraints $::env(FLOW_SDC) do not read cleanly $sdc_error"
   }
 
-  # The scan enable and test mode are left free, which the functional constraints hold
-  # low, so that the enable gets its buffer tree and the shift paths are timed too. Like
-  # the scan ports, they are timed against clk with no outside delay. The shift-mode
-  # hold repair keeps them high, as its constraints set them.
+  # The scan enable is left free, which the functional constraints hold low, so that it
+  # gets its buffer tree and the shift paths are timed too. Like the scan ports, it is
+  # timed against clk with no outside delay. The shift-mode hold repair keeps it high, as
+  # its constraints set it.
   if {![info exists ::env(FLOW_SHIFT_SDC)] || $::env(FLOW_SDC) ne $::env(FLOW_SHIFT_SDC)} {
     unset_case_analysis [get_ports $test_controls]
     set_input_delay 0.0 -clock [get_clocks clk] [get_ports $test_controls]

@@ -292,7 +292,7 @@ def named_unit(name):
 
 def gate_name(instance):
     """The clock gate wrapper of a gate cell; the split copy of a gate shares it."""
-    return re.sub(r"\.u_gate(_split\d*)?$", "", instance)
+    return re.sub(r"\.u_gate(_split\d*)*$", "", instance)
 
 
 def register_name(name):
