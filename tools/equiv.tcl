@@ -41,8 +41,9 @@ if {![file isdirectory $stages]} {
 }
 
 # clock gates split by placement
-# The layout clones a clock gate whose registers lie far apart, and names the copy after
-# its original with _split. Each copy must take the same clock, enable and test enable
+# The layout clones a clock gate whose registers lie far apart or in several channels, and
+# names each copy after its original with _split, _split2 and so on, a copy of a copy with
+# one more such ending. Each copy must take the same clock, enable and test enable
 # as its original, through buffers at most; the two then give the same gated clock, and
 # the copy is merged back into its original, so that the checker sees the clocks as
 # synthesized.
@@ -83,7 +84,7 @@ proc merge_split_gates {text} {
     }
     set merged 0
     dict for {name entry} $gates {
-        if {![regexp {^(.*)_split$} $name -> original]} {
+        if {![regexp {^(.*?)(_split[0-9]*)+$} $name -> original]} {
             continue
         }
         if {![dict exists $gates $original]} {
