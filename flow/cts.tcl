@@ -49,11 +49,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
-# pclk at its registers
-# The chip balanced its clocks on release 1.2, whose pclk tree reached its registers
-# 0.74 ns after the port at this stage. Gating the APB words can leave the tree
-# shallower (0.59 ns in one layout, 0.12 ns early at the APB registers once routed), so
-# buffers ahead of its root bring the mean arrival back into line.
+# clock arrival at the registers
+# The chip balanced its clocks on release 1.2, whose trees reached their registers at a
+# mean of 2.195 ns (clk) and 0.741 ns (pclk) after the ports at this stage, as timed here.
+# The gates and their placement can leave a tree shallower: one layout came 0.21 ns early
+# on clk and another 0.15 ns on pclk, and after routing their port registers stood as much
+# ahead of release 1.2's. Buffers ahead of each tree's root bring its mean arrival back.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -61,24 +62,25 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set pclk_sinks [all_registers -clock [get_clocks pclk] -clock_pins]
-set pclk_loads [get_pins -of_objects [get_nets -of_objects [get_ports pclk]] -filter "direction==input"]
-set pclk_box [[$block findBTerm pclk] getBBox]
-set pclk_buffers {}
-while {[llength $pclk_buffers] < $pclk_root_buffers
-       && [mean_arrival $pclk_sinks] < $pclk_arrival_ns - $pclk_arrival_tolerance_ns} {
-  set buffer [insert_buffer -buffer_cell $pclk_root_buffer -load_pins $pclk_loads \
-    -location [list [expr {[$pclk_box xMin] / $dbu}] [expr {[$pclk_box yMax] / $dbu + 5.0}]] \
-    -buffer_name pclk_root -net_name pclk_root]
-  lappend pclk_buffers $buffer
-  set pclk_loads [get_pins -of_objects $buffer -filter "direction==input"]
-  estimate_parasitics -placement
+dict for {clock target} $clock_root_arrival_ns {
+  set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction==input"]
+  set box [[$block findBTerm $clock] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / $dbu + 5.0}]]
+  set buffers {}
+  while {[llength $buffers] < $clock_root_buffers && [mean_arrival $sinks] < $target - $clock_root_tolerance_ns} {
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $location \
+      -buffer_name ${clock}_root -net_name ${clock}_root]
+    lappend buffers $buffer
+    set loads [get_pins -of_objects $buffer -filter "direction==input"]
+    estimate_parasitics -placement
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  puts [format "%s registers at %.3f ns after %d root buffers, release 1.2 at %.3f ns" \
+    $clock [mean_arrival $sinks] [llength $buffers] $target]
 }
-set added [llength $pclk_buffers]
-foreach buffer $pclk_buffers {
-  set_dont_touch $buffer
-}
-puts [format "pclk registers at %.3f ns after %d root buffers" [mean_arrival $pclk_sinks] $added]
 detailed_placement
 estimate_parasitics -placement
 report_clock_trees

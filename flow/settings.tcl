@@ -140,12 +140,12 @@ set memory_clock_buffers 2
 # Placement estimates give the memories 0.02 to 0.11 ns more lead on the registers than
 # the routed wires do, so a memory counts as early at the tree from 0.1 ns on.
 set memory_clock_lead 0.1
-# mean pclk arrival at the registers behind the tree, as cts.tcl times it, on release
-# 1.2's tree (release 1.1's, which the ECO kept), on which the chip balanced (review row R20)
-set pclk_arrival_ns 0.74
-set pclk_arrival_tolerance_ns 0.05
-set pclk_root_buffer sg13g2_buf_2
-set pclk_root_buffers 3
+# mean arrival at each clock's registers behind the tree, as cts.tcl times it, on release
+# 1.2's trees (release 1.1's, which the ECO kept), on which the chip balanced (review row R20)
+set clock_root_arrival_ns {clk 2.195 pclk 0.741}
+set clock_root_tolerance_ns 0.05
+set clock_root_buffer sg13g2_buf_4
+set clock_root_buffers 4
 
 # repair behind the tree
 # Memory inputs need hold slack in hand, 0.85 to 1.05 ns of hold at the slow corner.
