@@ -556,18 +556,21 @@ test-lanes-six-swap: $(KIT_IHP)/kit.mk
 
 # clock-gate holds
 # A group whose gate is wider than its old load condition asserts that it holds while the
-# gate is closed. gate-holds runs the bench's runs that exercise three such groups on the
+# gate is closed. gate-holds runs the bench's runs that exercise four such groups on the
 # working tree, and test-gate-holds must see each assertion fail on a copy of the RTL whose
 # gate enable is narrowed below the group's load condition.
 GATE_HOLDS_DIR := $(CHECKS)/gate_holds
-GATE_HOLDS_FILE := rtl/nse_regs.sv
-GATE_HOLDS_CASES := gate_holds_swap_drops gate_holds_settings gate_holds_thresholds
+GATE_HOLDS_FILE = $(or $(GATE_HOLDS_FILE_$(GATE_HOLDS_CASE)),rtl/nse_regs.sv)
+GATE_HOLDS_FILE_gate_holds_group_number := rtl/nse_input.sv
+GATE_HOLDS_CASES := gate_holds_swap_drops gate_holds_settings gate_holds_thresholds gate_holds_group_number
 GATE_HOLDS_RUN_gate_holds_swap_drops := +test=backpressure +seed=2
 GATE_HOLDS_RUN_gate_holds_settings := +test=registers +seed=10
 GATE_HOLDS_RUN_gate_holds_thresholds := +test=registers +seed=10
+GATE_HOLDS_RUN_gate_holds_group_number := +test=workload +seed=1
 GATE_HOLDS_EXPECT_gate_holds_swap_drops := swap_drops_held
 GATE_HOLDS_EXPECT_gate_holds_settings := settings_held
 GATE_HOLDS_EXPECT_gate_holds_thresholds := thresholds_held
+GATE_HOLDS_EXPECT_gate_holds_group_number := group_number_held
 
 .PHONY: gate-holds test-gate-holds gate-holds-case
 
@@ -591,6 +594,7 @@ gate-holds: $(KIT_IHP)/kit.mk
 	$(call gate_holds,working_swap_drops,.,$(GATE_HOLDS_RUN_gate_holds_swap_drops))
 	$(call gate_holds,working_settings,.,$(GATE_HOLDS_RUN_gate_holds_settings))
 	$(call gate_holds,working_thresholds,.,$(GATE_HOLDS_RUN_gate_holds_thresholds))
+	$(call gate_holds,working_group_number,.,$(GATE_HOLDS_RUN_gate_holds_group_number))
 
 test-gate-holds: $(KIT_IHP)/kit.mk
 	@mkdir -p $(GATE_HOLDS_DIR)
@@ -605,7 +609,8 @@ test-gate-holds: $(KIT_IHP)/kit.mk
 	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_swap_drops)$$' $(GATE_HOLDS_DIR)/gate_holds_swap_drops.out
 	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_settings)$$' $(GATE_HOLDS_DIR)/gate_holds_settings.out
 	@grep -q 'Scope: nse_tb.dut.u_regs.$(GATE_HOLDS_EXPECT_gate_holds_thresholds)$$' $(GATE_HOLDS_DIR)/gate_holds_thresholds.out
-	@echo "test-gate-holds: the three narrowed gates failed their hold assertions, as they must"
+	@grep -q 'Scope: nse_tb.dut.u_input.$(GATE_HOLDS_EXPECT_gate_holds_group_number)$$' $(GATE_HOLDS_DIR)/gate_holds_group_number.out
+	@echo "test-gate-holds: the four narrowed gates failed their hold assertions, as they must"
 
 # the edit goes to a copy of the RTL, never to rtl/
 gate-holds-case:
