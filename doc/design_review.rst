@@ -314,8 +314,8 @@ power.
        the estimate, and 5.7 mW in the gated sums and snapshot from their D pins. Gating the low-rate groups
        is then worth about 3.8 mW and the snapshot's D pins about 2.2 mW, and the target is 38.0 mW.
      - Power table of the measured release 1.2 layout and of release 1.3's, by unit, class and register
-       group (``make power-table``), run records "Release 1.3 power measurement" and "Release 1.3
-       sign-off", and sign-off power against its goal
+       group (``make power-table``), run records "Release 1.3 power measurement" and "Release 1.3 layout",
+       sign-off power against its goal, and our count of the memories' clock edges (``make memory-power``)
    * - R19
      - The lock still held release 1.1's RTL and testbench and the limits of the ECO's level. Folding
        release 1.2 into the RTL and gating the units would fail the lock check in CI on the first landing,
@@ -332,7 +332,8 @@ power.
        balanced its clock.
      - medium
      - The mean ``clk`` arrival at each interface's port registers, and ``pclk``'s at the APB's, stays
-       within 100 ps of release 1.2's at each corner.
+       within 100 ps of release 1.2's at each corner. Buffers ahead of each clock's root bring its tree's
+       mean register arrival back to release 1.2's at the tree stage.
      - Own clock-tree check, port register arrivals against release 1.2's at three corners
        (``make clock-tree``)
    * - R21
@@ -343,5 +344,6 @@ power.
      - low
      - The IHP wrapper drives ``A_WEN`` and ``A_REN`` only together with ``A_MEN``, and the macro's input
        timing is checked again.
-     - Sign-off power (macro power before and after) and slack at the macro pins, run record "Release 1.3
-       sign-off"
+     - Our count of each memory's clock edges by select state (``make memory-power``), which stands in for
+       sign-off's macro power, since that takes the selects as independent and undercounts the accesses
+       after the change. Sign-off slack at the macro pins, run record "Release 1.3 layout"

@@ -466,7 +466,7 @@ check against that edge.
 Release 1.2 gates the datapath's groups that load together under one enable, 74 gates in its RTL: the input
 register, the error registers, the running sums and the snapshot bank (a gate for each slot cycle), the power
 update's banks, sums and codes, the memory ports' registers, the monitor's banks and proposal FIFO, and the
-averager's stages and export FIFO. Release 1.3 adds 38 gates in front of the low-rate groups that ran free,
+averager's stages and export FIFO. Release 1.3 adds 24 gates in front of the low-rate groups that ran free,
 982 bits in all. Each enable is the old load condition of its group, with the exceptions described after
 the table.
 
@@ -483,8 +483,8 @@ the table.
      - THRESHOLD_b, D_b and A_b (no A_15)
      - 464
      - ``clk``
-     - 15, one for each size b
-     - a write to THRESHOLD_b, or the core reset
+     - 1 for the page
+     - a write to any THRESHOLD_b, or the core reset
    * - Register file
      - MEM_DATA
      - 64
@@ -576,12 +576,14 @@ the table.
      - 8, one for each line
      - the lane's product cycle of entry 28 + l
 
-Three enables are not the old load condition of their group. The settings clock runs on any accepted write,
-and CONTROL, MEM_SELECT and the command kind keep their own load conditions behind it. The input stage's
-group number loads only when a group finishes, behind the gate of the whole group state. SWAP_DROPS used to
-add the monitor's drop count in each cycle, and its gate now opens only on a write or a drop, the cycles that
-can change it. For these three the RTL asserts that the registers hold their value whenever the gate is
-closed.
+Four enables are not the old load condition of their group. The settings clock runs on any accepted write,
+and CONTROL, MEM_SELECT and the command kind keep their own load conditions behind it. The threshold page has
+one gate that any threshold write opens, and each THRESHOLD_b keeps its own load condition behind it. With a
+gate for each size, the fifteen small trees spread over channel A and took their registers up to 1.1 ns past
+the rest of the clock tree after routing. The input stage's group number loads only when a group finishes,
+behind the gate of the whole group state. SWAP_DROPS used to add the monitor's drop count in each cycle, and
+its gate now opens only on a write or a drop, the cycles that can change it. For these four the RTL asserts
+that the registers hold their value whenever the gate is closed.
 
 Groups that load in each cycle stay free-running, because a gate would save nothing there. These are the
 lanes' operand, multiplier and product registers and the sums' pick registers. The rest of the control state
@@ -591,7 +593,10 @@ SWAP_ENABLE and the remove thresholds D_b reset to ones, so their gates are also
 is asserted. A two-state simulation starts all registers at zero, and a reset held low from time zero has
 no falling edge, so these registers take their reset value only at a clock edge during the reset. Behind a
 closed gate they would leave the reset at zero. In silicon the reset acts asynchronously anyway, and the open
-gate costs only the clock edges of the reset.
+gate costs only the clock edges of the reset. The two gates take the reset from a flip-flop of the register
+file that the core reset sets and the first clock edge after it clears, not from the reset net, whose tree
+would otherwise lie on their enable paths. These registers keep their own load conditions, so the edge after
+the release loads nothing.
 
 A gate stops the clock pins of its group but not the D pins, and the lane totals change from cycle to
 cycle. Each lane total (2 x 25 bits) reaches nine or ten running sums and as many snapshot entries. The
@@ -1013,7 +1018,7 @@ Release 1.3 lowers the block's power on the sustained workload at the typical co
 that the chip sees. It is built from the RTL, in which release 1.2's SWAP_ENABLE change now stands in place,
 so the ECO's patch and layout stages have left the build. Release 1.2 is still built from its own commit.
 
-The power measures are all in the RTL. We put 38 clock gates in front of 982 bits of low-rate registers that
+The power measures are all in the RTL. We put 24 clock gates in front of 982 bits of low-rate registers that
 ran free, and let the running sums, the snapshot bank and the lanes' power registers see their data only
 inside their load windows (section "Clock gating and scan"). The IHP memory wrapper holds both selects low on
 an idle macro (section "Memories"). The floorplan no longer sizes the core from the netlist. It takes release
@@ -1025,4 +1030,4 @@ the constraints are those of release 1.2. The register map does not change, so t
 The chip has placed the block, so the layout keeps release 1.2's outline, macro placement and pin positions,
 and the mean clock arrival at each interface's port registers must stay within 100 ps of release 1.2's at
 each corner. The power figures before and after, by unit and by class, are in the README and in the run
-records "Release 1.3 power measurement" and "Release 1.3 sign-off".
+records "Release 1.3 power measurement", "Release 1.3 layout" and "Release 1.3 sign-off".

@@ -337,8 +337,8 @@ a minute.
 Release 1.2
 -----------
 
-Release 1.1's bench and model are frozen, so release 1.2's are a patch in ``eco/`` that make applies to a copy
-(``make eco-src``), beside the RTL's patch. The patched model holds SWAP_ENABLE, the ID version 0x02 and the
+Release 1.2's bench and model were a patch of release 1.1's, applied to a copy beside the RTL's patch, and
+are now tb/ itself, as the RTL holds release 1.2's change. The model holds SWAP_ENABLE, the ID version 0x02 and the
 map with 0x014, and gives each proposal its line and judge edge A + R + m + 4. The bench records the window of
 each SWAP_ENABLE write, from its setup phase to the edge where ``apb_pready`` is sampled. A pair judged before
 the window must follow the old value, one judged after it the new value, and one judged inside it may follow
@@ -372,9 +372,9 @@ RTL with the monitor's mask taken out all four fail, and ``swapfifo`` reads 32 d
 read at acceptance fails ``swapenable`` on two seeds of two. Nine more hand-made faults in the new logic (reset
 value 0, a wrong write decode, a read of zero, a stuck read bit, 0x014 unmapped, the old ID, shifted data bits,
 crossed lines, disabled lines counted as drops) are each caught by at least one new test. These were run once
-on copies and are not kept as make targets. ``make lanes-six-eco`` runs the patched RTL at six lanes with
-lines 0 to 2 switched off and on while proposals are left over (review row R17), and ``make
-test-lanes-six-eco`` shows it failing on the RTL without the mask.
+on copies and are not kept as make targets. ``make lanes-six-swap`` runs the RTL at six lanes with lines 0 to
+2 switched off and on while proposals are left over (review row R17), and ``make test-lanes-six-swap`` shows
+it failing on the RTL without the mask.
 
 Release 1.3
 -----------

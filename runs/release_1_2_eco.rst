@@ -8,10 +8,8 @@ sky130 only to be compared, and six layout stages edit release 1.1's final datab
 attempt), its whole sign-off in the working tree, our own checks and the two earlier attempts. The release
 run from a clean checkout is recorded in "Release 1.2 sign-off".
 
-.. image:: ../doc/eco_layout.png
-   :width: 560
-
-The picture (``make eco-picture``) draws release 1.1's cells in grey, the 102 cells that the ECO added in red
+The picture (doc/eco_layout.png, made by ``make eco-picture`` in commit ``2dfff61``, which holds the ECO's
+stages and scripts) draws release 1.1's cells in grey, the 102 cells that the ECO added in red
 with a frame round each, and the wiring of the 138 nets that it edited in blue. The new wires run from the
 register file north of the column gap to the monitor south of it, through the gap between the two memory
 columns.
