@@ -19,7 +19,7 @@ endef
 .PHONY: checks test-checks scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
   utilization test-utilization trace-compare test-trace-compare
 
-checks: scan-shift reset-x clock-tree utilization trace-compare sky130-timing
+checks: scan-shift reset-x clock-tree utilization trace-compare sky130-timing memory-power release-compare gate-holds
 test-checks: test-scan-shift test-reset-x test-clock-tree test-utilization test-trace-compare test-sky130-timing
 
 # scan shift
