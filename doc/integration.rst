@@ -2,7 +2,7 @@ Integration notes for the noise spectrum estimator
 ==================================================
 
 The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 115 MHz (8.695 ns) at the slow corner. It
-holds about 34,700 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
+holds about 34,500 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
 function, floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port
 and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
 place, feed, clock, time and test the block from the files that ``make views`` writes.
@@ -12,19 +12,55 @@ record "Release 1.1 sign-off". Each section keeps them in one table whose title 
 tables are generated from that run's final DEF, so that all of them can be renewed together after a new
 layout.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds one register, SWAP_ENABLE at 0x014 (reset 0x0000_00FF, one bit a line), and the ID register
-reads 0x4E53_02xx, version 0x02 (interface document, section "Registers"). With its reset value the block
-behaves as release 1.1, so firmware written for release 1.1 runs unchanged. The change is an ECO of release
-1.1's routed layout: the outline, the pins and their order, and the ports of every timing arc are those of
-release 1.1, and no release 1.1 cell moved. ``make views`` writes the hand-off views from the ECO's layout,
-and its check compares the abstract with release 1.1's final DEF as well as with the ECO's. Scan chain 6 holds
-the eight new flip-flops and grows from 918 to 926. The tables below give release 1.1's figures where no
-release 1.2 figure is named. The run record "Release 1.2 ECO" gives the ECO's figures: its sign-off
-moved setup to +0.248 ns on the register bus and hold to +0.070 ns, and clock skew at the slow corner to
-0.497 ns with insertion 2.398 ns.
+Release 1.3 takes power out of release 1.2 and changes nothing that the chip sees: the outline, the memory
+places, every pin with its layer and place, the ports of every timing arc, the register map and the latency
+are release 1.2's, and the ID still reads 0x4E53_02xx. The abstract of ``make views`` is compared with release
+1.2's pins (doc/release_1_2_pins.def) as well as with the layout's own DEF. The chip's power budget should
+take 31.26 mW for each copy on the sustained workload at the typical corner, against 42.95 mW for
+release 1.2. Sign-off's own figure reads 23.41 mW, because it counts the memories' clock energy from each
+select pin's own duty, which undercounts every access now that ``A_WEN`` and ``A_REN`` follow ``A_MEN``.
+``make memory-power`` counts the memories' clock edges instead, and its total is the one to budget.
+
+The chip balanced its clocks on release 1.2's timing models, so release 1.3 keeps the mean clock arrival at
+each interface's port registers within 0.1 ns of release 1.2's at every corner. Buffers ahead of the root of
+each tree set it at the tree stage, and our clock-tree check measures it on sign-off's parasitics against
+release 1.2's figures, which the same check measured once on release 1.2's layout.
+
+.. list-table:: Mean clock arrival at the port registers, release 1.3 (run record "Release 1.3 layout") against release 1.2
+   :header-rows: 1
+
+   * - Interface, registers
+     - Slow
+     - Typical
+     - Fast
+   * - FEQ input, ``clk``, 245
+     - 1.996 ns (2.015)
+     - 1.280 ns (1.276)
+     - 0.873 ns (0.848)
+   * - Export, ``clk``, 503
+     - 2.074 ns (2.103)
+     - 1.308 ns (1.338)
+     - 0.879 ns (0.893)
+   * - Swap, ``clk``, 486
+     - 2.025 ns (2.064)
+     - 1.279 ns (1.297)
+     - 0.861 ns (0.858)
+   * - APB, ``pclk``, 79
+     - 0.698 ns (0.660)
+     - 0.445 ns (0.420)
+     - 0.295 ns (0.287)
+   * - ``clk`` insertion and skew, memories included
+     - 2.357 and 0.476 ns (2.398 and 0.497)
+     - 1.500 and 0.314 ns (1.527 and 0.315)
+     - 1.002 and 0.204 ns (1.017 and 0.211)
+
+Release 1.2 added one register, SWAP_ENABLE at 0x014 (reset 0x0000_00FF, one bit a line), and the ID version
+0x02 (interface document, section "Registers"). With its reset value the block behaves as release 1.1, so
+firmware written for release 1.1 runs unchanged. The tables below give release 1.1's figures where no later
+figure is named.
 
 Outline
 -------

@@ -399,12 +399,42 @@ requires a port difference on both tests.
      - Design
      - Result
    * - ``make release-compare``
-     - ``2dfff61`` patched against the working tree with the RTL of ``eb86b28``
+     - ``2dfff61`` patched against the RTL of ``eb86b28`` (release 1.2's function)
      - Pass: 41,964 cycles of the workload and 5,688 of ``swapenable`` equal at every port.
+   * - ``make release-compare``
+     - ``2dfff61`` patched against the RTL of ``4eb2cf7`` (release 1.3)
+     - Pass: 41,964 and 5,688 cycles equal at every port.
    * - ``make test-release-compare``
      - the sum gate's enable one cycle short
      - Both tests fail as required. ``swap_data`` first differs in cycle 15,297 of the workload and 1,539 of
        ``swapenable``, and the bench stops each run after 20 failures.
+
+A gate whose enable is too narrow loses a load in some cycle, and a port trace shows only the losses that
+reach a port. So each group whose gate is wider than its old load condition asserts in the RTL that its next
+value equals its present value whenever the gate is closed: ``settings_held`` and ``thresholds_held`` in the
+register file, ``swap_drops_held`` for SWAP_DROPS, which loaded in every cycle before, and
+``group_number_held`` in the input stage. ``make gate-holds`` runs the bench runs that reach them (registers
+for the first two, backpressure and the workload for the others) in the simulator, which checks concurrent
+assertions, and ``make test-gate-holds`` narrows each gate's enable in a copy of the RTL
+(tests/cases/gate_holds_*.sed) and requires its assertion to fail. The running sums, the snapshot bank and
+the lanes' power registers keep their gates' enables and take their data through an AND with a window.
+``sum_window``, ``snapshot_window`` and ``power_in_window`` assert that each gate opens only inside its window,
+and ``make test-data-windows`` shortens each window by a cycle in a copy and requires the workload to fail on
+it. The sign-off bench builds without assertions, so these runs are our own.
+
+The six-lane runs pass on release 1.3's RTL: ``make lanes-six`` (1,571 vectors, every power word equal to the
+model, 2,100 export words right) and ``make lanes-six-swap`` on seeds 1 to 3, outside CI.
+
+Release 1.3's RTL is not proved equal to release 1.2's as a whole. We tried it once, by hand, with the
+equivalence checker on release 1.3's synthesized netlist against a reference written from release 1.2's RTL
+(scan_en and test_mode held low, both clocks listed). The checker found ``A_WEN`` and ``A_REN`` of all nine
+memories unequal, which is the intended change of the memory wrapper. With release 1.3's wrapper taken into
+the reference, it found no relation between the registers and gave no answer within 15 minutes, with or
+without its option that reads clock gates as enables. Unit by unit, release 1.3's nse_regs, nse_apb,
+nse_input, nse_memctl, nse_accum and nse_lane, synthesized alone, were proved equal to release 1.2's units,
+and a narrowed SWAP_DROPS gate made nse_regs unequal. nse_cov, whose only change is the gate of the group and
+k registers, stayed undecided. These runs are not kept as make targets. The port traces on two tests and the
+hold assertions above stand in for the whole-design proof.
 
 Memory power
 ------------

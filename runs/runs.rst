@@ -204,6 +204,78 @@ stands in the sign-off table below.
      - 2,400
      - 0
      - 2,208,442
+   * - release_1_3_measurement, release 1.2's RTL, unchanged flow
+     - routed ECO
+     - 0.170
+     - 0.000
+     - 0.110
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt A
+     - routed ECO
+     - -0.015
+     - -0.030
+     - 0.101
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt B
+     - routed ECO
+     - -0.113
+     - -0.113
+     - 0.110
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt C
+     - routed ECO, stopped
+     -
+     -
+     -
+     -
+     - 41
+     -
+   * - release_1_3_layout, attempt D
+     - routed ECO
+     - -5.774
+     - -6,082.055
+     - 0.106
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt F
+     - routed ECO
+     - 0.291
+     - 0.000
+     - 0.113
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt H
+     - routed ECO
+     - -1.532
+     - -206.114
+     - 0.108
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt J
+     - routed ECO
+     - 0.532
+     - 0.000
+     - 0.110
+     -
+     - 0
+     -
+   * - release_1_3_layout, attempt K (kept)
+     - routed ECO
+     - 0.246
+     - 0.000
+     - 0.117
+     -
+     - 0
+     -
 
 Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
 record gives it:
@@ -316,5 +388,26 @@ record gives it:
      - 0.070
      - passed
      - 4,097,858
+   * - release_1_3_measurement, commit eb86b28, working tree
+     - 0.358
+     - 0.109
+     - passed
+     - 4,086,952
+   * - release_1_3_layout, attempt A, commit 971c612, working tree
+     - 0.272
+     - 0.099
+     - 1 slew pin over (a memory's A_DIN)
+     - 4,097,858
+   * - release_1_3_layout, attempt B, commit 3060376, working tree
+     - -0.019
+     - 0.092
+     - passed
+     - 4,097,858
+   * - release_1_3_layout, attempt K, commit 4eb2cf7, working tree, SIGNOFF PASS
+     - 0.345
+     - 0.115
+     - passed
+     - 4,097,858
 
-Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst.
+Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
+power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst.
