@@ -408,6 +408,12 @@ record gives it:
      - 0.115
      - passed
      - 4,097,858
+   * - release_1_3, commit 4eb2cf7, release bars, SIGNOFF PASS
+     - 0.345
+     - 0.115
+     - passed
+     - 4,097,858
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
-power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst.
+power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
+sign-off: runs/release_1_3_signoff.rst.
