@@ -282,7 +282,8 @@ simulation are named as ``+next`` gives them, after the run they follow.
      - low
      - The six-lane short run is kept on the patched RTL, with lines 0 to 2 switched off and on while a
        vector's proposals are left over.
-     - ``make lanes-six-eco`` (seeds 1 to 3), outside CI, run record "Release 1.2 ECO"
+     - ``make lanes-six-eco`` in commit ``2dfff61`` and ``make lanes-six-swap`` since (seeds 1 to 3), outside
+       CI, run records "Release 1.2 ECO" and "Release 1.3 layout"
 
 Findings on release 1.3
 -----------------------

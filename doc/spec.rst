@@ -972,10 +972,10 @@ Release 1.2, an ECO of release 1.1
 ----------------------------------
 
 Release 1.1 was signed off and handed over before SWAP_ENABLE was asked for, and the chip has placed it. So
-release 1.2 is an ECO of release 1.1's routed layout. Release 1.1's RTL, testbench, model, constraints and
-layout scripts stay as they are, and make still builds release 1.1 from them. The change is a patch in
-``eco/`` that make applies to a copy of the sources, and a scripted layout stage that edits release 1.1's
-final database. The patched RTL is synthesized only to be compared: the equivalence check proves the ECO's
+release 1.2 is an ECO of release 1.1's routed layout. In its commit, ``2dfff61``, release 1.1's RTL,
+testbench, model, constraints and layout scripts stay as they are, and make still builds release 1.1 from
+them. The change is a patch in ``eco/`` that make applies to a copy of the sources, and a scripted layout
+stage that edits release 1.1's final database. The patched RTL is synthesized only to be compared: the equivalence check proves the ECO's
 layout netlist equal to it, register by register.
 
 No tool computes the gate-level patch, so the stage adds it by hand, at the D inputs of the registers whose

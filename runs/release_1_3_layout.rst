@@ -145,7 +145,9 @@ Own checks on the same layout: scan shift through 8 chains of up to 919 flip-flo
 on the RTL and the synthesized netlist, placed utilization 54.6% against the 53% start, the sky130 and IHP
 traces of the workload (41,964 cycles) and of ``swapenable`` (5,688) identical, sky130 timing at 80 MHz
 +1.019 ns, ``make views`` with both view checks (the abstract's 451 pins equal to release 1.2's), and every
-``test-`` target of these checks failing its bad input as it must.
+``test-`` target of these checks failing its bad input as it must. On the RTL, the six-lane runs pass
+(``make lanes-six``, and ``make lanes-six-swap`` on seeds 1 to 3), and ``make test-lanes-six-swap`` fails the
+RTL without the monitor's mask.
 
 .. list-table:: Clock tree and port registers, our check on sign-off's parasitics (release 1.2 in brackets)
    :header-rows: 1
