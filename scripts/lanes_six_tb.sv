@@ -4,7 +4,7 @@
 module lanes_six_tb;
   import nse_model_pkg::*;
 
-  localparam real CLK_NS = 8.695;
+  localparam real CLK_NS = 8.0;
   localparam real PCLK_NS = 20.0;
   localparam real SKEW_NS = 1.0;
   localparam int  LANES_EXPECTED = 6;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module reset_x_tb;
-  localparam real CLK_NS = 8.695;
+  localparam real CLK_NS = 8.0;
   localparam real PCLK_NS = 20.0;
   localparam int CLEAR_CYCLES = 600;
   localparam int TRANSFER_LIMIT = 100;
