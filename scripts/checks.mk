@@ -112,14 +112,14 @@ reset-x-open-input:
 # clock tree of clk at every corner
 # The last layout stage is read, the final one once it exists, with sign-off's extracted
 # parasitics when they are newer than the layout. The mean arrival at each interface's port
-# registers is held to release 1.2's, on which the chip balanced its clock.
+# registers is held to release 1.3's, which holds release 1.2's, on which the chip balanced its clock.
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def))))
 CLOCK_DIR := $(CHECKS)/clock
 CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_INSERTION_NS ?= 2.7
 CLOCK_SKEW_NS ?= 0.6
 CLOCK_CORNERS ?= slow typ fast
-CLOCK_PORT_REFERENCE ?= scripts/clock_ports_release_1_2.tsv
+CLOCK_PORT_REFERENCE ?= scripts/clock_ports_release_1_3.tsv
 CLOCK_PORT_TOLERANCE_NS ?= 0.1
 CLOCK_TCL = CHECK_SDC=constraints/nse_func.sdc KIT_TCL=$(KIT_IHP)/kit.tcl CLOCK_DEF=$(CLOCK_DEF) \
   CLOCK_OWN_SPEF=$(CLOCK_DIR)/nse.spef CLOCK_PORT_TOLERANCE_NS=$(CLOCK_PORT_TOLERANCE_NS) \
