@@ -55,3 +55,36 @@ test-power-table: $(KIT_IHP)/kit.mk
 	@grep '^FAIL power_table' $(POWER_DIR)/lost.out
 	@grep -q '^FAIL power_table: group .* is empty' $(POWER_DIR)/lost.out
 	@echo "test-power-table: the table refused both inputs, as it must"
+
+# cells and area by class against an earlier layout
+# CELL_CLASSES_REFERENCE names the earlier layout's final DEF, for example release 1.3's from
+# a checkout of its commit.
+CELL_CLASSES_REFERENCE ?=
+CELL_CLASSES_REFERENCE_NAME ?= reference
+CELL_CLASSES = python3 scripts/cell_classes.py --lef $(KIT_IHP_CELL_LEF) --lef $(KIT_IHP_MACRO_LEF)
+
+.PHONY: cell-classes test-cell-classes
+
+cell-classes: $(KIT_IHP)/kit.mk
+	$(call need,cell_classes,$(CELL_CLASSES_REFERENCE))
+	$(call need,cell_classes,$(FINAL_DEF))
+	@mkdir -p $(POWER_DIR)
+	@$(CELL_CLASSES) --reference $(CELL_CLASSES_REFERENCE) --reference-name '$(CELL_CLASSES_REFERENCE_NAME)' \
+	  --layout $(FINAL_DEF) --layout-name 'this layout' --output $(POWER_DIR)/cell_classes.rst
+
+# The table must refuse a cell that no library holds, and a section that lost a line.
+test-cell-classes: $(KIT_IHP)/kit.mk
+	@mkdir -p $(POWER_DIR)
+	@for case in unknown_cell lost_line; do \
+	  if $(CELL_CLASSES) --reference tests/cases/cell_classes_good.def --reference-name good \
+	    --layout tests/cases/cell_classes_$$case.def --layout-name $$case --output $(POWER_DIR)/cell_classes_$$case.rst \
+	    > $(POWER_DIR)/cell_classes_$$case.out 2>&1; then \
+	    cat $(POWER_DIR)/cell_classes_$$case.out; echo "test-cell-classes: the table took $$case"; exit 1; \
+	  fi; \
+	  grep '^FAIL cell_classes' $(POWER_DIR)/cell_classes_$$case.out; \
+	done
+	@grep -q "^FAIL cell_classes: .* cell sg13g2_nand9_1 of _4_ is in no library" $(POWER_DIR)/cell_classes_unknown_cell.out
+	@grep -q "^FAIL cell_classes: .* declares 4 components and lists 3" $(POWER_DIR)/cell_classes_lost_line.out
+	@$(CELL_CLASSES) --reference tests/cases/cell_classes_good.def --reference-name good \
+	  --layout tests/cases/cell_classes_good.def --layout-name good --output $(POWER_DIR)/cell_classes_good.rst > /dev/null
+	@echo "test-cell-classes: the table refused both layouts and took the good one, as it must"
