@@ -35,3 +35,5 @@ SIM_GATES = $(SIM_RUN) --build-threads $(THREADS) --seed $(SIM_SEED) -nospecify 
 EQUIV ?= eqcheck
 EQUIV_RUN = EQUIV_THREADS=$(THREADS) tclsh tools/equiv.tcl
 EQUIV_RUN_SCAN = EQUIV_THREADS=$(THREADS) tclsh tools/equiv.tcl -scan
+# one module against the same module of an older release, within EQUIV_RELEASE_BUDGET seconds
+EQUIV_RELEASE_RUN = EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_RELEASE_BUDGET) tclsh tools/equiv_release.tcl
