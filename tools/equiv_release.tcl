@@ -125,8 +125,12 @@ set code 0
 if {$status} {
     set code [lindex [dict get $options -errorcode] end]
 }
+set log [read_text check.log]
 set verdict ""
-regexp -line {Verdict: (.*)$} [read_text check.log] -> verdict
+regexp -line {Verdict: (.*)$} $log -> verdict
+foreach line [lrange [regexp -all -line -inline {(?:Found difference for|diagnosis: points that differ).*$} $log] 0 3] {
+    puts "equiv_release: $line"
+}
 puts "equiv_release: verdict [expr {$verdict eq {} ? {none} : $verdict}]"
 switch -- $code {
     0 {
