@@ -48,11 +48,11 @@ equiv-release: $(KIT_IHP)/kit.mk $(EQUIV_RELEASE_OLD)/design.json
 	  0) result=proved ;; \
 	  1) result=unequal; reason="unequal" ;; \
 	  2) result=undecided; reason="undecided, no proof and no difference" ;; \
-	  3) result=timeout; reason="no answer within the budget of $(EQUIV_RELEASE_BUDGET) s" ;; \
-	  *) result=error; reason="the check could not run (status $$status)" ;; \
+	  3) result=timeout; reason="out of time, no answer within the budget of $(EQUIV_RELEASE_BUDGET) s" ;; \
+	  *) result=error; reason="the check could not run, status $$status" ;; \
 	esac; \
 	printf '%s\t%s\t%s\n' $(UNIT) $$result $$seconds > $(EQUIV_RELEASE_WORK)/result.tsv; \
-	if [ $$status -ne 0 ]; then echo "FAIL equiv_release $(UNIT): $$reason after $$seconds s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL equiv_release $(UNIT): $$reason ($$seconds s in all)"; exit 1; fi; \
 	echo "PASS equiv_release $(UNIT) in $$seconds s"
 
 # Units by default: every module of a design file that differs from release 1.3's. A
@@ -65,9 +65,10 @@ equiv-release-units: $(EQUIV_RELEASE_OLD)/design.json
 	@rm -f $(EQUIV_RELEASE_SUMMARY)
 	@units="$(EQUIV_RELEASE_UNITS)"; \
 	if [ -z "$$units" ]; then \
-	  for file in $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do \
-	    cmp -s $$file $(EQUIV_RELEASE_OLD)/$$file && continue; \
-	    modules=$$(sed -nE 's/^\s*module\s+(\w+).*/\1/p' $$file); \
+	  for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	      $(EQUIV_RELEASE_SOURCE)/design.json); do \
+	    cmp -s $(EQUIV_RELEASE_SOURCE)/$$file $(EQUIV_RELEASE_OLD)/$$file && continue; \
+	    modules=$$(sed -nE 's/^\s*module\s+(\w+).*/\1/p' $(EQUIV_RELEASE_SOURCE)/$$file); \
 	    echo "$$file differs from release 1.3: $${modules:-no module, so the whole design}"; \
 	    units="$$units $${modules:-nse}"; \
 	  done; \
@@ -111,6 +112,6 @@ test-equiv-release: $(KIT_IHP)/kit.mk
 	  cat $(EQUIV_RELEASE_DIR)/slicer_tie.out; echo "test-equiv-release: the proof passed the changed slicer"; exit 1; \
 	fi
 	@grep -E '^(equiv_release|FAIL)' $(EQUIV_RELEASE_DIR)/slicer_tie.out
-	@grep -q '^FAIL equiv_release nse_slicer: unequal after' $(EQUIV_RELEASE_DIR)/slicer_tie.out \
+	@grep -q '^FAIL equiv_release nse_slicer: unequal (' $(EQUIV_RELEASE_DIR)/slicer_tie.out \
 	  || { echo "test-equiv-release: the proof failed, but not as unequal"; exit 1; }
 	@echo "test-equiv-release: the proof found the changed slicer unequal, as it must"
