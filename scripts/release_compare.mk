@@ -1,11 +1,11 @@
-# release 1.2 against the working tree, port by port, outside CI
-# Release 1.2's RTL is release 1.1's RTL of its commit with that commit's eco/rtl.patch
-# applied. Both RTLs run the working tree's bench under the trace top, scan outputs
+# release 1.3 against the working tree, port by port, outside CI
+# Release 1.3's RTL is taken from its commit as it stands. Both RTLs run the working
+# tree's bench under the trace top at the working tree's clk period, scan outputs
 # included, and each test's two traces must hold the same value at every port in
 # every clk cycle.
-RELEASE_1_2 ?= 2dfff61
+RELEASE_1_3 ?= 4eb2cf7
 RELEASE_COMPARE_DIR := $(BUILD)/release
-RELEASE_1_2_DIR := $(RELEASE_COMPARE_DIR)/rel12
+RELEASE_1_3_DIR := $(RELEASE_COMPARE_DIR)/rel13
 RELEASE_COMPARE_TESTS := workload swapenable
 RELEASE_COMPARE_LIMIT ?= 600
 RELEASE_COMPARE_LEAST_CYCLES_workload ?= 40000
@@ -13,43 +13,39 @@ RELEASE_COMPARE_LEAST_CYCLES_swapenable ?= 5000
 RELEASE_COMPARE_SOURCE ?= .
 RELEASE_COMPARE_RUN ?= working
 
+# period of design.json's first clock, given to both runs
+RELEASE_COMPARE_PERIOD := $(shell python3 -c 'import json; print("%.3f" % json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+RELEASE_COMPARE_PERIOD_ARG ?= +period_ns=$(RELEASE_COMPARE_PERIOD)
+
 .PHONY: release-compare test-release-compare release-compare-case
 
-# A patch that needs an offset or fuzz stops the comparison, since it would no longer be
-# release 1.2's change.
-$(RELEASE_1_2_DIR)/design.json: FORCE
+$(RELEASE_1_3_DIR)/design.json: FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@echo "Release 1.2 from $(RELEASE_1_2) with its eco/rtl.patch"
-	@git archive $(RELEASE_1_2) rtl eco design.json | tar -x -C $(@D) \
-	  || { echo "FAIL release_compare: no rtl/, eco/ and design.json in $(RELEASE_1_2)"; exit 1; }
-	@patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(@D)/eco/rtl.patch \
-	  > $(@D)/patch.log 2>&1 && status=0 || status=$$?; \
-	cat $(@D)/patch.log; \
-	if [ $$status -ne 0 ] || grep -Eqi 'offset|fuzz|failed|reject' $(@D)/patch.log \
-	  || ! grep -q '^patching file rtl/' $(@D)/patch.log || find $(@D) -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "FAIL release_compare: eco/rtl.patch of $(RELEASE_1_2) does not apply exactly"; exit 1; \
-	fi
+	@echo "Release 1.3 from $(RELEASE_1_3)"
+	@git archive $(RELEASE_1_3) rtl design.json | tar -x -C $(@D) \
+	  || { echo "FAIL release_compare: no rtl/ and design.json in $(RELEASE_1_3)"; exit 1; }
 
 # $(1) run name, $(2) folder with design.json and rtl/
 define release_compare
 	@test -f $(2)/design.json || { echo "FAIL release_compare: no design in $(2)"; exit 1; }
-	$(call design_list,$(RELEASE_1_2_DIR),$(RELEASE_1_2_DIR)/rtl/nse_pkg.sv,$(RELEASE_COMPARE_DIR)/rel12.f)
+	@test -n "$(RELEASE_COMPARE_PERIOD)" || { echo "FAIL release_compare: no clk period in design.json"; exit 1; }
+	$(call design_list,$(RELEASE_1_3_DIR),$(RELEASE_1_3_DIR)/rtl/nse_pkg.sv,$(RELEASE_COMPARE_DIR)/rel13.f)
 	$(call design_list,$(2),$(2)/rtl/nse_pkg.sv,$(RELEASE_COMPARE_DIR)/$(1).f)
 	@failed=0; \
 	for entry in $(foreach test,$(RELEASE_COMPARE_TESTS),$(test):$(RELEASE_COMPARE_LEAST_CYCLES_$(test))); do \
 	  test=$${entry%%:*}; \
 	  least=$${entry##*:}; \
-	  for run in rel12 $(1); do \
+	  for run in rel13 $(1); do \
 	    trace=$(RELEASE_COMPARE_DIR)/$${run}_$$test.trace; \
 	    log=$(RELEASE_COMPARE_DIR)/$${run}_$$test.log; \
 	    rm -f $$trace; \
-	    if [ $$run = rel12 ]; then name="release 1.2 ($(RELEASE_1_2))"; else name="$(if $(filter .,$(2)),the working tree,$(2))"; fi; \
-	    echo "Test $$test on $$name"; \
-	    timeout $(RELEASE_COMPARE_LIMIT) $(SIM_CHECK) trace_tb +trace=$$trace +scan_out +test=$$test +seed=$(SIM_SEED) \
+	    if [ $$run = rel13 ]; then name="release 1.3 ($(RELEASE_1_3))"; else name="$(if $(filter .,$(2)),the working tree,$(2))"; fi; \
+	    echo "Test $$test on $$name at $(RELEASE_COMPARE_PERIOD) ns"; \
+	    timeout $(RELEASE_COMPARE_LIMIT) $(SIM_CHECK) trace_tb +trace=$$trace +scan_out +test=$$test +seed=$(SIM_SEED) $(RELEASE_COMPARE_PERIOD_ARG) \
 	      scripts/trace_tb.sv $(BENCH_FILES) -f $(RELEASE_COMPARE_DIR)/$$run.f $(IHP_MODELS) > $$log 2>&1 \
 	      && status=0 || status=$$?; \
-	    grep -E '^(FIGURE cycles|BENCH PASS)' $$log || true; \
+	    grep -E '^(run [a-z]+, seed|FIGURE cycles|BENCH PASS)' $$log || true; \
 	    grep -E '^BENCH FAIL' $$log | head -3 || true; \
 	    grep -E -A1 '^ERROR' $$log | head -20 || true; \
 	    if [ $$status -ne 0 ] || ! grep -Eq '^BENCH (PASS|FAIL)' $$log; then \
@@ -59,12 +55,16 @@ define release_compare
 	      echo "FAIL release_compare: the bench failed the $$run run of $$test"; \
 	      failed=1; \
 	    fi; \
+	    if ! grep -m1 '^run ' $$log | grep -q ', clk period $(RELEASE_COMPARE_PERIOD) ns,'; then \
+	      echo "FAIL release_compare: the $$run run of $$test did not start at $(RELEASE_COMPARE_PERIOD) ns"; \
+	      failed=1; \
+	    fi; \
 	    if [ -f $$trace ] && [ $$(wc -l < $$trace) -lt 2 ]; then \
 	      echo "FAIL release_compare: the $$run trace of $$test holds no cycle"; \
 	      failed=1; \
 	    fi; \
 	  done; \
-	  tclsh scripts/trace_compare.tcl $(RELEASE_COMPARE_DIR)/rel12_$$test.trace $(RELEASE_COMPARE_DIR)/$(1)_$$test.trace $$least \
+	  tclsh scripts/trace_compare.tcl $(RELEASE_COMPARE_DIR)/rel13_$$test.trace $(RELEASE_COMPARE_DIR)/$(1)_$$test.trace $$least \
 	    > $(RELEASE_COMPARE_DIR)/compare_$(1)_$$test.log && compared=0 || compared=$$?; \
 	  cat $(RELEASE_COMPARE_DIR)/compare_$(1)_$$test.log; \
 	  if [ $$compared -ne 0 ]; then \
@@ -76,10 +76,10 @@ define release_compare
 	exit $$failed
 endef
 
-release-compare: $(KIT_IHP)/kit.mk $(RELEASE_1_2_DIR)/design.json
+release-compare: $(KIT_IHP)/kit.mk $(RELEASE_1_3_DIR)/design.json
 	$(call release_compare,working,.)
 
-release-compare-case: $(KIT_IHP)/kit.mk $(RELEASE_1_2_DIR)/design.json
+release-compare-case: $(KIT_IHP)/kit.mk $(RELEASE_1_3_DIR)/design.json
 	$(call release_compare,$(RELEASE_COMPARE_RUN),$(RELEASE_COMPARE_SOURCE))
 
 # The comparison must fail on the working tree's RTL with the power update's sum gate
@@ -106,3 +106,14 @@ test-release-compare: $(KIT_IHP)/kit.mk
 	  grep -Eq '$(RELEASE_COMPARE_EXPECT)' $$log || { echo "test-release-compare: no port difference reported on $$test"; exit 1; }; \
 	done
 	@echo "test-release-compare: the comparison failed the short enable on both tests, as it must"
+
+# Without the period both runs fall back to the bench's own default, which the first
+# line of each log must show.
+	@if $(MAKE) --no-print-directory release-compare-case RELEASE_COMPARE_RUN=no_period RELEASE_COMPARE_PERIOD_ARG= \
+	  RELEASE_COMPARE_TESTS=swapenable > $(RELEASE_COMPARE_DIR)/no_period.out 2>&1; then \
+	  cat $(RELEASE_COMPARE_DIR)/no_period.out; echo "test-release-compare: the comparison passed runs without the period"; exit 1; \
+	fi
+	@grep -E '^(run [a-z]+, seed|FAIL release_compare)' $(RELEASE_COMPARE_DIR)/no_period.out
+	@grep -q '^FAIL release_compare: the rel13 run of swapenable did not start at $(RELEASE_COMPARE_PERIOD) ns' $(RELEASE_COMPARE_DIR)/no_period.out \
+	  || { echo "test-release-compare: the runs without the period were not reported"; exit 1; }
+	@echo "test-release-compare: the comparison failed the runs without the period, as it must"
