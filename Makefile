@@ -188,6 +188,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/release_compare.mk
+-include scripts/crossing_offsets.mk
 -include scripts/memory_power.mk
 -include scripts/signoff.mk
 -include scripts/power.mk
