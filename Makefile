@@ -191,6 +191,7 @@ FLOW_NETLIST := $(SYNTH_NETLIST)
 -include scripts/memory_power.mk
 -include scripts/signoff.mk
 -include scripts/power.mk
+-include scripts/path_classes.mk
 
 # CI steps on the placed layout, after the flow's folders are known
 .PHONY: ci-function ci-equiv ci-early
