@@ -5,7 +5,7 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # trees for clk and pclk from their pins
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter {*}[tool_options clock_tree_synthesis]
 detailed_placement
 
@@ -14,14 +14,110 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# clock gates tapped too deep
+# The tree builder hangs some gates on a leaf, so that their registers sit one or two levels
+# behind the free ones, and routing widens that by another 0.1 ns. A gate whose registers
+# come late by more than the given margin moves its clock pin up to the input of the tree
+# buffer that drives it, while that brings its registers nearer the mean of all registers.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $macro_master} {
+    lappend registers $pin
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set sinks [gated_sinks $gate]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set moves 0
+  while {$moves < $cts_gate_moves} {
+    set mean [mean_arrival $registers]
+    set late [expr {[mean_arrival $sinks] - $mean}]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$late <= $cts_gate_late_ns || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+    set loads 0
+    foreach iterm [$tap getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads >= $cts_cluster_size} {
+      break
+    }
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    estimate_parasitics -placement
+    set moved [expr {[mean_arrival $sinks] - [mean_arrival $registers]}]
+    if {abs($moved) >= abs($late)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr moves
+
+    # a tree buffer left with no load goes
+    set left 0
+    foreach iterm [$net getITerms] {
+      incr left [$iterm isInputSignal]
+    }
+    if {$left == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+    }
+  }
+  if {$moves > 0} {
+    puts [format "%-44s %4d registers %.3f ns from the mean after %d moves" [$gate getName] [llength $sinks] \
+      [expr {[mean_arrival $sinks] - [mean_arrival $registers]}] $moves]
+  }
+}
+
 # memory clocks
 # The tree starts most memories 0.1 to 0.25 ns ahead of the earliest register, and routing
 # spreads the registers by another 0.2 ns, which takes the skew over all sinks, memory clock
 # pins included, to the edge of its budget. A buffer ahead of such a pin, up to the given
 # count, brings it in line before timing and hold repair.
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
 set earliest_register 1e9
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne $macro_master} {
@@ -55,25 +151,35 @@ estimate_parasitics -placement
 # The gates and their placement can leave a tree shallower: one layout came 0.21 ns early
 # on clk and another 0.15 ns on pclk, and after routing their port registers stood as much
 # ahead of release 1.2's. Buffers ahead of each tree's root bring its mean arrival back.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 dict for {clock target} $clock_root_arrival_ns {
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction==input"]
   set box [[$block findBTerm $clock] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / $dbu + 5.0}]]
   set buffers {}
-  while {[llength $buffers] < $clock_root_buffers && [mean_arrival $sinks] < $target - $clock_root_tolerance_ns} {
+  set mean [mean_arrival $sinks]
+  while {[llength $buffers] < $clock_root_buffers && $mean < $target - $clock_root_tolerance_ns} {
     set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $location \
       -buffer_name ${clock}_root -net_name ${clock}_root]
+    estimate_parasitics -placement
+    set later [mean_arrival $sinks]
+
+    # A buffer that overshoots the target by more than the tree fell short is taken out again.
+    if {$later - $target > $target - $mean} {
+      set name [get_full_name $buffer]
+      if {$name eq ""} {
+        error "cts: no name for the root buffer of $clock"
+      }
+      remove_buffers $name
+      estimate_parasitics -placement
+      if {abs([mean_arrival $sinks] - $mean) > 0.002} {
+        error "cts: $clock registers at [mean_arrival $sinks] ns once $name was taken out, not at $mean ns"
+      }
+      break
+    }
     lappend buffers $buffer
     set loads [get_pins -of_objects $buffer -filter "direction==input"]
-    estimate_parasitics -placement
+    set mean $later
   }
   foreach buffer $buffers {
     set_dont_touch $buffer

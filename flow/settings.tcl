@@ -134,6 +134,13 @@ set macro_strap_offset 5.0
 set cts_cluster_size 8
 set cts_cluster_diameter 100.0
 set cts_max_skew 0.35
+# Buffers only: left to itself the tree builder took inverters on one netlist, reached the
+# registers through 10 to 14 levels instead of 7 to 10, and routed to 0.68 ns of skew.
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The builder gave pclk's root a sg13g2_buf_2, and its registers came 0.1 ns late.
+set cts_root_buffer sg13g2_buf_16
+set cts_gate_late_ns 0.05
+set cts_gate_moves 3
 set macro_clock_pin A_CLK
 set memory_clock_buffer sg13g2_buf_2
 set memory_clock_buffers 2
