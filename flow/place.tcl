@@ -27,8 +27,72 @@ source $flow_dir/regions.tcl
 global_placement -density $place_density
 source $flow_dir/scan_chains.tcl
 
+# read registers at their pins
+# A macro's word comes 6.74 ns after its clock at slow, so the read register's wire decides
+# the path. Each read register is put just outside the macro edge, across from its own data
+# pin, and held there through the timed placement: on the band alone, registers of one macro
+# lay up to 800 um from their pins. Beside a long edge the pins stand 11.24 um apart, closer
+# than a flop is wide, so even and odd bits take the first and second row.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+set row_step [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set row_origin [[lindex [$block getRows] 0] getBBox]
+set read_registers {}
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} {
+    continue
+  }
+  set port [regsub {^u_mem_(\w+)[./].*$} [$memory getName] {u_port_\1}]
+  set box [$memory getBBox]
+  foreach iterm [$memory getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      continue
+    }
+    set register [$block findInst "$port.read_word\\\[$bit\\\]\$_DFF_P_"]
+    if {$register eq "NULL"} {
+      error "no read register for [$memory getName] A_DOUT\[$bit\]"
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    set height [[$register getMaster] getHeight]
+    set row [expr {$bit % 2}]
+    set sides [dict create \
+      south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}] \
+      west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $sides] 0]
+    switch $side {
+      south {
+        set x [expr {$pin_x - $width / 2}]
+        set y [expr {[$box yMin] - ($row + 1) * $row_step}]
+      }
+      north {
+        set x [expr {$pin_x - $width / 2}]
+        set y [expr {[$box yMax] + $row * $row_step}]
+      }
+      west {
+        set x [expr {[$box xMin] - $width}]
+        set y [expr {$pin_y - $height / 2}]
+      }
+      east {
+        set x [expr {[$box xMax]}]
+        set y [expr {$pin_y - $height / 2}]
+      }
+    }
+    set x [expr {[$row_origin xMin] + (($x - [$row_origin xMin]) / $site_width) * $site_width}]
+    set y [expr {[$row_origin yMin] + round(double($y - [$row_origin yMin]) / $row_step) * $row_step}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+  }
+}
+puts "read registers: [llength $read_registers] put across from their pins"
+
 # timed placement of the stitched netlist
 global_placement -timing_driven -density $place_density
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 source $flow_dir/ties.tcl
 source $flow_dir/clock_gates.tcl
 set split_gates [split_clock_gates]
