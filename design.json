@@ -62,9 +62,9 @@
       "+test=groups +seed=5",
       "+test=slicer +seed=6",
       "+test=collisions +seed=7",
-      "+test=apbreset +seed=8 +next=swapenable +next_seed=16",
-      "+test=resets +seed=9 +next=swapresets +next_seed=15",
-      "+test=registers +seed=10 +next=swapregisters +next_seed=13",
+      "+test=apbreset +seed=42 +next=swapenable +next_seed=16",
+      "+test=resets +seed=27 +next=swapresets +next_seed=15",
+      "+test=registers +seed=36 +next=swapregisters +next_seed=13",
       "+test=random +seed=11",
       "+test=random +seed=12 +test_mode=1"
     ]

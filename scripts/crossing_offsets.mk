@@ -14,11 +14,11 @@ CROSSING_JOBS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 endif
 CROSSING_LIMIT ?= 300
 
-# Each list starts with design.json's seed. The others were picked from the table of
-# make crossing-phases, one near the middle of each bin left.
-CROSSING_SEEDS_apbreset ?= 8 24 58 26 17 20 31 18
-CROSSING_SEEDS_resets ?= 9 43 59 34 22 25 36 29
-CROSSING_SEEDS_registers ?= 10 45 42 53 27 65 37 33
+# Each list starts with design.json's seed and release 1.3's. The others were picked from
+# the table of make crossing-phases, one near the middle of each bin left.
+CROSSING_SEEDS_apbreset ?= 42 8 24 58 26 17 20 31 18
+CROSSING_SEEDS_resets ?= 27 9 43 59 34 22 25 36 29
+CROSSING_SEEDS_registers ?= 36 10 45 42 53 27 65 37 33
 CROSSING_PHASE_SEEDS ?= 400
 
 CROSSING_PERIOD := $(shell python3 -c 'import json; print("%.3f" % json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
