@@ -12,6 +12,9 @@ steps=(
   "equivalence of the placed netlist:ci-equiv"
   "equivalence refuses a bad clock gate copy:test-equiv-split"
   "early sign-off of the placed layout:ci-early"
+  "crossing cases over eight pclk offsets:crossing-offsets"
+  "crossing offsets fail a bad seed list:test-crossing-offsets"
+  "cell classes refuse bad layouts:test-cell-classes"
 )
 
 passed=0
