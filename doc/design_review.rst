@@ -50,7 +50,7 @@ Findings on the plan
        without error.
      - high
      - The core drives a busy level, and the bridge's busy synchronizer resets to busy.
-     - ``test=apbreset,seed=8``
+     - ``test=apbreset,seed=42``
    * - R6
      - A test write to covariance entry 0 landed between the averager's read and write-back and was lost.
      - medium
@@ -62,7 +62,7 @@ Findings on the plan
      - high
      - Only complete groups are exported. ``feq_ready`` holds a group's last tone until its export can start,
        so the latency is 8 in every case.
-     - ``test=groups,seed=5``, ``test=backpressure,seed=2``, ``test=resets,seed=9``
+     - ``test=groups,seed=5``, ``test=backpressure,seed=2``, ``test=resets,seed=27``
    * - R8
      - Three macros with two 40 um gaps need 2,433 um, more than the 2,410 um outline.
      - medium
@@ -106,18 +106,18 @@ Second review
      - high
      - Captured address, data and write flag, and the core's held read data, have no reset and load only
        when a transfer starts.
-     - ``test=apbreset,seed=8``
+     - ``test=apbreset,seed=42``
    * - S4
      - The swap word and rule were undefined, and an unloaded line's power decays to zero and would propose
        bits on unmeasured noise.
      - medium
      - Fields, thresholds and both comparisons are defined. A line with b = 0 is neither updated nor judged.
-     - ``test=resets,seed=9``
+     - ``test=resets,seed=27``
    * - S5
      - A tone-table write made during the memory clear was acknowledged and then erased.
      - medium
      - Every test access waits for the clear to end.
-     - ``test=resets,seed=9``
+     - ``test=resets,seed=27``
 
 Layout findings
 ---------------
@@ -265,7 +265,7 @@ simulation are named as ``+next`` gives them, after the run they follow.
      - A pair judged after the transfer ends uses the new value, one judged before it begins the old one,
        and only one judged during it may use either. The judge edge is A + R + m + 4 from acceptance A.
        Proposals already pending or in the FIFO when a bit is cleared are still sent.
-     - ``test=apbreset,seed=8`` then ``swapenable,seed=16``, each pair checked by its judge edge
+     - ``test=apbreset,seed=42`` then ``swapenable,seed=16``, each pair checked by its judge edge
    * - R16
      - Closing the ECO on setup and hold alone misses sign-off's fanout, slew, capacitance and antenna
        checks. The new logic taps register bus nets that already drive the Liberty's fanout limit of 8,
@@ -348,3 +348,67 @@ power.
      - Our count of each memory's clock edges by select state (``make memory-power``), which stands in for
        sign-off's macro power, since that takes the selects as independent and undercounts the accesses
        after the change. Sign-off slack at the macro pins, run record "Release 1.3 layout"
+
+Findings on release 1.4
+-----------------------
+
+Release 1.4 closes the block at 125 MHz (8.0 ns) with release 1.3's function, outline, memory places and pins.
+Its plan was reviewed by shifting release 1.3's endpoint slacks by what the shorter period and its uncertainty
+take, and by working the budgets and the bench's clock phases at 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The plan cut the budgets outside the block to the same share of the shorter period (FEQ 3.6, export
+       4.4, swap 3.2 ns). The requirements give 3.9, 4.8 and 3.5 ns for the chip's routes, which keep their
+       length on a chip that keeps its floorplan, so every export output would have left the chip 0.4 ns
+       short. The interface constraints are also read by the shift and sky130 modes.
+     - high
+     - The budgets stay the requirements'. Only the functional constraints take the new period and its
+       uncertainty, and every other constraint file is unchanged. ``feq_valid`` to the tone table's address
+       joins the class table.
+     - Sign-off slack against the limits, both modes, three corners (run records "Release 1.4 measurement"
+       and "Release 1.4 sign-off")
+   * - R23
+     - The memory read budget left out the 5% late derate on the macro's 6.42 ns and the read register's
+       setup, so about 0.6 ns remains for the wire and the clock. The tone table's chain of address, read
+       and slicing is one class that skew can move but not remove.
+     - medium
+     - The budget is restated in the specification. The measurement found every memory read class
+       passing, the cov 3 and tone table reads worst at +0.158 and +0.164 ns, and the slicers at +0.419 ns.
+       Each read register is now placed across from its own data pin. No skew was set on a read register by
+       hand, and the tree's own offsets on each class are listed with its hold at fast.
+     - ``make path-classes`` (class table with launch and capture arrivals), sign-off setup and hold, run
+       record "Release 1.4 layout"
+   * - R24
+     - At 8.0 ns five ``clk`` cycles equal two 20 ns ``pclk`` cycles, so a bench run sees a ``pclk`` edge at
+       only two offsets from ``clk``, where at 8.695 ns the offset drifted over the whole period. The APB
+       reset, core reset, register and SWAP_ENABLE cases (rows R5 and R15) lose that coverage.
+     - medium
+     - Sign-off's crossing runs take seeds 42, 27 and 36, whose edges fall at 1.26, 2.29 and 3.32 ns, and with
+       the two random runs five of the eight 0.5 ns bins are hit there. ``make crossing-offsets`` runs each
+       case over nine seeds and requires all eight bins.
+     - ``make crossing-offsets`` and its record ``crossing_offsets/offsets.tsv``, ``make
+       test-crossing-offsets``
+   * - R25
+     - "Proved equal to release 1.3's as a whole" fails once a register is added, and release 1.3's own
+       whole-design attempt gave no answer.
+     - medium
+     - Every changed unit is proved equal to release 1.3's by a make target that fails on a one-operator
+       change, and the whole design is tried. Release 1.4 changes no RTL, and the whole design is proved
+       equal to release 1.3's in about 20 s.
+     - ``make equiv-release-units``, ``make test-equiv-release``, ``make release-compare``
+   * - R26
+     - The outline is frozen with 1,507 cells left to the 36,000 goal and 54.6% placed against the floorplan
+       check's 55%.
+     - medium
+     - Every change names its cells and area. Synthesis at 8.0 ns adds about 490 cells, and the layout
+       changes add none to the netlist.
+     - Sign-off's size goal, ``make utilization`` and ``make floorplan-check``, ``make cell-classes``

@@ -20,7 +20,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 115 MHz (8.695 ns). Every port below but the APB ports is timed to it.
+     - Core clock, 125 MHz (8.0 ns). Every port below but the APB ports is timed to it.
    * - ``rst_n``
      - in
      - Core reset, active low. Asserts asynchronously and is released synchronously inside the block.

@@ -8,7 +8,7 @@ of that tone's QAM constellation, and forms the 36 entries of the outer product 
 and checked against bit-loading thresholds, which yields bit-swap proposals. Cross-line entries are summed
 over groups of 16 tones, averaged per group and exported to the vectoring coefficient engine.
 
-The block `nse` is built flat on IHP SG13G2 at 115 MHz (8.695 ns) at the slow corner (1.08 V, 125 C). The same
+The block `nse` is built flat on IHP SG13G2 at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C). The same
 RTL is synthesized on sky130 at 80 MHz as a reference, and both netlists give cycle-identical output traces.
 Ports, registers and the outcome of meeting requests are in "Interface of the noise spectrum estimator".
 
@@ -16,7 +16,7 @@ Data flow
 ---------
 
 A vector is accepted at most once per slot of S = ceil(36 / LANES) cycles. LANES is a package parameter from
-3 to 6, and the block is built with LANES = 3, so S = 12 and 115 / 12 = 9.58 M vectors/s are accepted,
+3 to 6, and the block is built with LANES = 3, so S = 12 and 125 / 12 = 10.42 M vectors/s are accepted,
 against the 4.1 M vectors/s that 1,024 tones at 4,000 symbols/s need. LANES was set by a trial at 3, 4 and 5
 lanes, whose placed counts all lie far above the 31,000-cell estimate, so the smallest count is the nearest.
 
@@ -739,7 +739,7 @@ Budgets
      - Figure
      - Derivation
    * - Setup uncertainty
-     - 0.261 ns (clk), 0.6 ns (pclk), 1.2 ns (shift)
+     - 0.24 ns (clk), 0.6 ns (pclk), 1.2 ns (shift)
      - 3% of each period
    * - Hold uncertainty
      - 0.05 ns
@@ -748,17 +748,17 @@ Budgets
      - 5% early and late on cells and nets
      -
    * - FEQ pins to input register, tone index to tone table
-     - 4.53 ns
-     - 8.695 - 3.9 - 0.261
+     - 3.86 ns
+     - 8.0 - 3.9 - 0.24
    * - Export registers to east pins
-     - 3.63 ns
-     - 8.695 - 4.8 - 0.261
+     - 2.96 ns
+     - 8.0 - 4.8 - 0.24
    * - Proposal registers to east pins
-     - 4.93 ns
-     - 8.695 - 3.5 - 0.261
+     - 4.26 ns
+     - 8.0 - 3.5 - 0.24
    * - SRAM read to register
-     - about 1.2 ns of wire
-     - 8.695 - 0.261 - 6.9 (6.6 derated) - 0.3 setup and skew
+     - about 0.6 ns of wire and clock lateness
+     - 8.0 - 0.24 - 6.74 (6.42 with the 5% late derate) - 0.1 to 0.46 setup
    * - APB crossings, reset inputs
      - 8 ns
      - set_max_delay

@@ -142,14 +142,14 @@ twelve runs at three lanes with the bench and model of release 1.0 unchanged.
        and test writes of covariance words swept across the averaging of their group. Each outcome must be
        one that the interface allows, and memory must agree with the export that was seen.
      - R6, R11 at three lanes
-   * - test=apbreset,seed=8
+   * - test=apbreset,seed=42
      - An APB reset while a tone-table write is held by the memory clear, then a write begun in the first
        ``pclk`` cycle after ``presetn`` rises, which must land after the held one. Then 24 APB resets swept
        across a write crossing to the core, each followed in the first cycle by a write of other data to
        another register. The first register holds its old or its new value, and no other register changes.
        Both outcomes must occur. Last, APB resets in mid-traffic.
      - R5, S3
-   * - test=resets,seed=9
+   * - test=resets,seed=27
      - Core resets in mid-symbol, one while a register write is in flight. Transfers during the reset end
        with ``apb_pslverr``. After each reset, a vector, an APB transfer and both ready inputs in the first
        cycle, a tone-table write to word 511 made during the clear, and tone 0 without ``first``. Then 16
@@ -161,7 +161,7 @@ twelve runs at three lanes with the bench and model of release 1.0 unchanged.
        a group's last tone, unloaded lines with thresholds set, lines unloaded after averaging, and a reset
        with words waiting in both FIFOs.
      - R7 (reset in mid-symbol), S4, S5
-   * - test=registers,seed=10
+   * - test=registers,seed=36
      - Reset values, writes and reads of every register with address bits 1 and 0 set, k_pow saturation,
        unmapped addresses, memory commands with a select above 8, writes, reads and fills of all nine
        memories, the drop counters and order error with their clearing rules, and the depth of the proposal
@@ -293,7 +293,7 @@ cut short, and on an empty trace.
 Figures
 -------
 
-The workload run prints these figures at the built LANES = 3 and a ``clk`` period of 8.695 ns.
+The workload run prints these figures at the built LANES = 3 and a ``clk`` period of 8.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ The workload run prints these figures at the built LANES = 3 and a ``clk`` perio
      - 8
      - 9 or less
    * - mvectors_per_s
-     - 9.58
+     - 10.42
      - 4.1 or more
 
 Running the bench
@@ -327,7 +327,7 @@ design,bench``. To run one by hand, build with Verilator from the project's root
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
       tb/nse_model_pkg.sv tb/nse_tb.sv
-    build/tb/obj/nse_tb +test=workload +seed=1 +period_ns=8.695
+    build/tb/obj/nse_tb +test=workload +seed=1 +period_ns=8.0
 
 A run passes when its last line is ``BENCH PASS``. ``+verbose`` prints the steps of a test sequence as
 they start. The bench's test sequences are methods of a class, which the simulator compiles once each;
@@ -354,16 +354,16 @@ defaults. Each also runs alone by ``+test``.
 
    * - Run
      - What it checks
-   * - ``test=registers,seed=10`` then ``swapregisters,seed=13``
+   * - ``test=registers,seed=36`` then ``swapregisters,seed=13``
      - SWAP_ENABLE's reset value and read-back at every byte address, bits 31 to 8 after writing ones, each
        bit alone, the ID value 0x4E53_02xx, and no error at 0x014
-   * - ``test=apbreset,seed=8`` then ``swapenable,seed=16``
+   * - ``test=apbreset,seed=42`` then ``swapenable,seed=16``
      - About 120 writes of SWAP_ENABLE under a 300-vector stream, each judged pair held to the value at its
        judge edge (review row R15)
    * - ``test=backpressure,seed=2`` then ``swapfifo,seed=14``
      - Lines switched off while the FIFO is full, so that the drops and SWAP_DROPS differ from release 1.1,
        and the 16 entries already in the FIFO still sent
-   * - ``test=resets,seed=9`` then ``swapresets,seed=15``
+   * - ``test=resets,seed=27`` then ``swapresets,seed=15``
      - A core reset alone in mid-traffic (the register returns to 0xFF), an APB reset alone (it keeps its
        value), APB resets that cut a write, and an access in the first possible cycle after each reset
 
@@ -435,6 +435,62 @@ nse_input, nse_memctl, nse_accum and nse_lane, synthesized alone, were proved eq
 and a narrowed SWAP_DROPS gate made nse_regs unequal. nse_cov, whose only change is the gate of the group and
 k registers, stayed undecided. These runs are not kept as make targets. The port traces on two tests and the
 hold assertions above stand in for the whole-design proof.
+
+Release 1.4
+-----------
+
+Release 1.4 runs ``clk`` at 8.0 ns with release 1.3's RTL, which it does not change. The locked bench and
+model run at the period that sign-off passes (``+period_ns=8``), on the RTL and both netlists, with coverage
+and mutants. ``make release-compare`` now builds release 1.3's RTL from its commit (``RELEASE_1_3``, by
+default ``4eb2cf7``) as it stands, runs both RTLs at design.json's period, and requires each log's first line
+to show it. On the workload (42,014 cycles) and ``test=swapenable`` (5,684 cycles) every output port holds
+the same value in every cycle. ``make test-release-compare`` still fails the short sum gate, and also fails
+runs left at the bench's default period.
+
+At 8.0 ns five ``clk`` cycles equal two ``pclk`` cycles, so a run sees ``pclk``'s edge at only two offsets
+from ``clk``'s, x and x + 4 ns, with x set by the phase that the bench draws from the run's first seed (review
+row R24). Sign-off's APB reset, core reset and register runs now start from seeds 42, 27 and 36, whose edges
+fall 1.26, 2.29 and 3.32 ns after ``clk``. With the random runs at 0.24 and 0.62 ns, five of the eight
+0.5 ns bins of the 4 ns window are hit in sign-off. ``make crossing-offsets`` runs each of the three cases,
+with its SWAP_ENABLE test after it, from nine seeds, the sign-off seed and release 1.3's among them. Each run
+dumps ``clk`` and ``pclk`` for its first 200 ns, the offset is read from the dump and compared with the
+phase that the bench draws for the seed, and every case must pass on every seed and hit all eight bins.
+The record goes to ``crossing_offsets/offsets.tsv`` in the build folder. ``make test-crossing-offsets``
+fails a seed list that hits three bins, a missing log and a cut dump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Check
+     - Design
+     - Result
+   * - ``make crossing-offsets``
+     - RTL, 8.0 ns
+     - Pass: 27 runs, each case over 8 of 8 bins
+   * - ``make release-compare``
+     - release 1.3's RTL against the working tree's, 8.0 ns
+     - Pass: 42,014 and 5,684 cycles identical
+   * - ``make equiv-release-units``
+     - the 17 modules of design.json's files and the whole design
+     - Every one proved equal to release 1.3's, the whole design in 17 s
+   * - ``make test-equiv-release``
+     - nse_slicer with the corner tie's ``<`` made ``<=``
+     - Unequal, first difference at ``error_im[6]``
+   * - ``make lanes-six lanes-six-swap``
+     - RTL, LANES = 6, 8.0 ns
+     - Pass: 1,571 vectors, and seeds 1 to 3 of the swap run
+   * - ``make gate-holds``, ``make test-data-windows``
+     - RTL
+     - Pass, and each narrowed enable or window fails
+
+``make equiv-release UNIT=name`` synthesizes one module of the working tree alone and proves it equal to a
+reference written from release 1.3's same module. Only a proof passes: an unequal verdict, a run out of its
+budget (``EQUIV_RELEASE_BUDGET``, 900 s), a crash or a missing file fails. ``make equiv-release-units`` runs
+it on every module whose file differs from release 1.3's, and on the whole design when none does. Release 1.4
+adds no register, so no duplicate or precomputed register needs a proof or an assertion. The references
+take an unknown value in release 1.3's RTL (an array read out of range in nse_regs, nse_memctl and nse_cov)
+as free, as ``make equiv`` does.
 
 Memory power
 ------------

@@ -276,6 +276,46 @@ stands in the sign-off table below.
      -
      - 0
      -
+   * - release_1_4_measurement, release 1.3 at 8.0 ns
+     - routed ECO
+     - 0.150
+     - 0.000
+     - 0.105
+     -
+     - 0
+     -
+   * - release_1_4_layout, attempt A
+     - routed ECO
+     - -0.072
+     - -0.072
+     - 0.109
+     -
+     - 0
+     -
+   * - release_1_4_layout, attempt B
+     - routed ECO
+     - -0.018
+     - -0.040
+     - 0.103
+     -
+     - 0
+     -
+   * - release_1_4_layout, attempt C (kept)
+     - routed ECO
+     - 0.181
+     - 0.000
+     - 0.110
+     -
+     - 0
+     -
+   * - release_1_4_layout, attempt D
+     - routed ECO
+     - -0.024
+     - -0.024
+     - 0.114
+     -
+     - 0
+     -
 
 Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
 record gives it:
@@ -413,7 +453,23 @@ record gives it:
      - 0.115
      - passed
      - 4,097,858
+   * - release_1_4_measurement, commit 8106e92, working tree
+     - 0.158
+     - 0.061
+     - passed
+     - 4,097,858
+   * - release_1_4_layout, attempt B, working tree
+     - -0.020
+     - 0.110
+     - passed
+     - 4,097,858
+   * - release_1_4_layout, attempt C, commit bfaabac, working tree
+     - 0.179
+     - 0.110
+     - passed
+     - 4,097,858
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
 power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
-sign-off: runs/release_1_3_signoff.rst.
+sign-off: runs/release_1_3_signoff.rst. Release 1.4 measurement: runs/release_1_4_measurement.rst. Release 1.4
+layout: runs/release_1_4_layout.rst. Release 1.4 sign-off: runs/release_1_4_signoff.rst.
