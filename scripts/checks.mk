@@ -9,6 +9,9 @@ FINAL_NETLIST := $(CHECKS)/nse_final.v
 IHP_MODELS = $(KIT_IHP_CELL_VERILOG) $(KIT_IHP_MACRO_VERILOG)
 SKY130_MODELS = $(KIT_SKY130_CELL_VERILOG) $(KIT_SKY130_MACRO_VERILOG)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Our own bench runs take design.json's clk period, as sign-off's do.
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_ARG := +period_ns=$(BENCH_PERIOD)
 
 # The checks judge the netlists and layouts that the flow has built, and build none of them.
 # $(1) check, $(2) file
@@ -19,7 +22,8 @@ endef
 .PHONY: checks test-checks scan-shift test-scan-shift reset-x test-reset-x clock-tree test-clock-tree \
   utilization test-utilization trace-compare test-trace-compare
 
-checks: scan-shift reset-x clock-tree utilization trace-compare sky130-timing memory-power release-compare gate-holds
+checks: scan-shift reset-x clock-tree utilization trace-compare sky130-timing memory-power release-compare gate-holds \
+  crossing-offsets equiv-release-units
 test-checks: test-scan-shift test-reset-x test-clock-tree test-utilization test-trace-compare test-sky130-timing
 
 # scan shift
@@ -241,7 +245,7 @@ utilization-high:
 TRACE_IHP_NETLIST ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(LEVEL_SYNTH_NETLIST))
 TRACE_DIR := $(CHECKS)/trace
 TRACE_LEAST_CYCLES ?= 10000
-TRACE_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(LEVEL_BENCH_FILES)
+TRACE_RUN = +test=workload +seed=$(SIM_SEED) $(BENCH_PERIOD_ARG) scripts/trace_tb.sv $(LEVEL_BENCH_FILES)
 
 $(TRACE_DIR)/sky130.trace: $(LEVEL_SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
 	$(call need,trace_compare,$(LEVEL_SKY130_NETLIST))
@@ -276,7 +280,7 @@ $(TRACE_DIR)/sky130_%.trace: $(LEVEL_SKY130_NETLIST) $(KIT_SKY130)/kit.mk FORCE
 	$(call need,trace_compare,$(LEVEL_SKY130_NETLIST))
 	@mkdir -p $(TRACE_DIR)
 	@echo "Test $* on $(LEVEL_SKY130_NETLIST)"
-	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb -DUNIT_DELAY= +trace=$@ +test=$* +seed=$(SIM_SEED) scripts/trace_tb.sv \
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb -DUNIT_DELAY= +trace=$@ +test=$* +seed=$(SIM_SEED) $(BENCH_PERIOD_ARG) scripts/trace_tb.sv \
 	  $(LEVEL_BENCH_FILES) $(LEVEL_SKY130_NETLIST) $(SKY130_MODELS) 2>&1 | grep -Ev '^ *[0-9]+ (Reading|Writing) ' \
 	  > $(TRACE_DIR)/sky130_$*.log || { tail -5 $(TRACE_DIR)/sky130_$*.log; echo "FAIL trace_compare: the sky130 run of $* failed"; rm -f $@; exit 1; }
 
@@ -284,7 +288,7 @@ $(TRACE_DIR)/ihp_%.trace: $(filter $(FINAL_NETLIST),$(TRACE_IHP_NETLIST)) $(KIT_
 	$(call need,trace_compare,$(TRACE_IHP_NETLIST))
 	@mkdir -p $(TRACE_DIR)
 	@echo "Test $* on $(TRACE_IHP_NETLIST)"
-	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb +trace=$@ +test=$* +seed=$(SIM_SEED) scripts/trace_tb.sv \
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATES) trace_tb +trace=$@ +test=$* +seed=$(SIM_SEED) $(BENCH_PERIOD_ARG) scripts/trace_tb.sv \
 	  $(LEVEL_BENCH_FILES) $(TRACE_IHP_NETLIST) $(IHP_MODELS) > $(TRACE_DIR)/ihp_$*.log 2>&1 \
 	  || { tail -5 $(TRACE_DIR)/ihp_$*.log; echo "FAIL trace_compare: the IHP run of $* failed"; rm -f $@; exit 1; }
 
@@ -393,7 +397,7 @@ lanes-six-case:
 R12_DIR := $(BUILD)/r12
 R12_COMMIT ?=
 R12_LEAST_CYCLES ?= 10000
-R12_RUN = +test=workload +seed=$(SIM_SEED) scripts/trace_tb.sv $(BENCH_FILES)
+R12_RUN = +test=workload +seed=$(SIM_SEED) $(BENCH_PERIOD_ARG) scripts/trace_tb.sv $(BENCH_FILES)
 R12_TRACE := $(R12_DIR)/$(if $(R12_COMMIT),commit_$(R12_COMMIT),working).trace
 
 .PHONY: r12-compare test-r12-compare
@@ -579,7 +583,7 @@ define gate_holds
 	@mkdir -p $(GATE_HOLDS_DIR)
 	@python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
 	  $(2) > $(GATE_HOLDS_DIR)/$(1).f
-	@timeout $(CHECK_TIMEOUT) $(SIM_BENCH) nse_tb $(3) $(BENCH_FILES) -f $(GATE_HOLDS_DIR)/$(1).f $(IHP_MODELS) \
+	@timeout $(CHECK_TIMEOUT) $(SIM_BENCH) nse_tb $(3) $(BENCH_PERIOD_ARG) $(BENCH_FILES) -f $(GATE_HOLDS_DIR)/$(1).f $(IHP_MODELS) \
 	  > $(GATE_HOLDS_DIR)/$(1).log 2>&1 \
 	  && status=0 || status=$$?; \
 	grep -E -A1 '^ERROR' $(GATE_HOLDS_DIR)/$(1).log | head -4 || true; \

@@ -29,7 +29,7 @@ define memory_power_run
 	@echo "Memory edges of the workload on $(if $(filter .,$(2)),the working tree,$(2))"
 	@rm -f $(MEMORY_POWER_DIR)/$(1).counts
 	@timeout $(CHECK_TIMEOUT) $(SIM_CHECK) memory_power_tb +counts=$(MEMORY_POWER_DIR)/$(1).counts \
-	  +test=workload +seed=1 scripts/memory_power_tb.sv $(BENCH_FILES) -f $(MEMORY_POWER_DIR)/$(1).f $(IHP_MODELS) \
+	  +test=workload +seed=1 $(BENCH_PERIOD_ARG) scripts/memory_power_tb.sv $(BENCH_FILES) -f $(MEMORY_POWER_DIR)/$(1).f $(IHP_MODELS) \
 	  > $(MEMORY_POWER_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(FIGURE cycles|BENCH)' $(MEMORY_POWER_DIR)/$(1).log || true; \
 	grep -E -A1 '^ERROR' $(MEMORY_POWER_DIR)/$(1).log | head -20 || true; \
