@@ -1,7 +1,7 @@
 Integration notes for the noise spectrum estimator
 ==================================================
 
-The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 115 MHz (8.695 ns) at the slow corner. It
+The block ``nse`` is a flat hard macro on IHP SG13G2 that runs at 125 MHz (8.0 ns) at the slow corner. It
 holds about 34,500 synthesized standard cells and nine 512x64 SRAMs, and one copy serves eight lines. Its
 function, floorplan and budgets are derived in the "Noise spectrum estimator specification", and every port
 and register is given in "Interface of the noise spectrum estimator". These notes give what the chip needs to
@@ -11,6 +11,53 @@ The figures of the layout are those of the release run, the whole sign-off from 
 record "Release 1.1 sign-off". Each section keeps them in one table whose title names that run, and the pin
 tables are generated from that run's final DEF, so that all of them can be renewed together after a new
 layout.
+
+Release 1.4
+-----------
+
+Release 1.4 runs ``clk`` at 125 MHz (8.0 ns) at the slow corner, where release 1.3 ran at 115 MHz (8.695 ns),
+and changes nothing else that the chip sees. The outline, the memory places, every pin with its layer and
+place, the port budgets outside the block (FEQ 3.9 ns, export 4.8 ns, swap 3.5 ns, APB 8 and 9 ns), the
+register map, the ID (0x4E53_02xx) and the value at every port in every cycle are release 1.3's. The chip's
+timing takes the new period from the standalone constraints of ``make views`` (``sdc/nse_func_<corner>.sdc``),
+whose clock is 8.0 ns with 0.24 ns of setup uncertainty, and the timing models of the same run. The abstract's
+pins are again compared with release 1.2's (doc/release_1_2_pins.def).
+
+The chip's power budget should take 33.71 mW for each copy at 125 MHz on the sustained workload at the
+typical corner, our count with the memories' clock edges (``make memory-power``). Sign-off's own figure reads
+25.18 mW, for the reason given under release 1.3 below.
+
+The mean clock arrival at each interface's port registers stays within 0.1 ns of release 1.3's at every
+corner, which our clock-tree check measures on sign-off's parasitics against release 1.3's figures, taken once
+by the same check from release 1.3's release layout (scripts/clock_ports_release_1_3.tsv).
+
+.. list-table:: Mean clock arrival at the port registers, release 1.4 (run record "Release 1.4 sign-off") against release 1.3
+   :header-rows: 1
+
+   * - Interface, registers
+     - Slow
+     - Typical
+     - Fast
+   * - FEQ input, ``clk``, 245
+     - 2.067 ns (1.996)
+     - 1.347 ns (1.280)
+     - 0.925 ns (0.873)
+   * - Export, ``clk``, 503
+     - 2.102 ns (2.074)
+     - 1.363 ns (1.308)
+     - 0.932 ns (0.879)
+   * - Swap, ``clk``, 486
+     - 2.051 ns (2.026)
+     - 1.327 ns (1.279)
+     - 0.900 ns (0.862)
+   * - APB, ``pclk``, 79
+     - 0.725 ns (0.698)
+     - 0.462 ns (0.445)
+     - 0.305 ns (0.295)
+   * - ``clk`` insertion and skew, memories included
+     - 2.436 and 0.535 ns (2.357 and 0.476)
+     - 1.546 and 0.331 ns (1.500 and 0.314)
+     - 1.062 and 0.241 ns (1.002 and 0.204)
 
 Release 1.3
 -----------
