@@ -386,7 +386,7 @@ take, and by working the budgets and the bench's clock phases at 8.0 ns.
        Each read register is now placed across from its own data pin. No skew was set on a read register by
        hand, and the tree's own offsets on each class are listed with its hold at fast.
      - ``make path-classes`` (class table with launch and capture arrivals), sign-off setup and hold, run
-       record "Release 1.4 layout"
+       records "Release 1.4 layout" and "Release 1.4 sign-off" (section "Classes nearest failing")
    * - R24
      - At 8.0 ns five ``clk`` cycles equal two 20 ns ``pclk`` cycles, so a bench run sees a ``pclk`` edge at
        only two offsets from ``clk``, where at 8.695 ns the offset drifted over the whole period. The APB

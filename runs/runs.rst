@@ -468,6 +468,16 @@ record gives it:
      - 0.110
      - passed
      - 4,097,858
+   * - release_1_4_layout, attempt C, commit d68bdbf, working tree, SIGNOFF PASS
+     - 0.179
+     - 0.110
+     - passed
+     - 4,097,858
+   * - release_1_4, commit cd5d40d, release bars, SIGNOFF PASS
+     - 0.179
+     - 0.110
+     - passed
+     - 4,097,858
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
 power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
