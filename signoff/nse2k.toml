@@ -91,11 +91,3 @@ reason = "registers are whole 32-bit words, so the interface ignores the two byt
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the lockup latch that hands the scan chain from the APB flops to the core flops, with its reset tied inactive"
-
-# outline set at RTL freeze
-# The synthesized cells with their scan twins and the 17 memories at the 53% start give a
-# core of 3,084.96 x 2,056.32 um and a die of 3,125.28 x 2,101.68 um (6,568,338 um2); the
-# drawn arrangement of six rows of three fits it (run record "nse2k floorplan").
-[[goal]]
-figure = "die_area_um2"
-max = 6570000
