@@ -208,6 +208,20 @@ route-detour:
 	  || { tail -20 $(FLOW_BUILD)/route_detour.log; exit 1; }
 	@grep -E "^(route_detour|  )" $(FLOW_BUILD)/route_detour.log
 
+# nets through the overfull gcell edges of one box of the final global route, by the units
+# that they join; the units come from the placement picture's table of the final layout
+CONGESTION_BOX ?= 2100 1350 2320 1620
+CONGESTION_DIR ?= $(FLOW_BUILD)/congestion
+.PHONY: congestion-nets
+congestion-nets:
+	@test -f $(FLOW_FINAL).def || { echo "FAIL congestion_nets: $(FLOW_FINAL).def is missing"; exit 1; }
+	@$(MAKE) --no-print-directory placement-picture PLACEMENT_DEF=$(FLOW_FINAL).def PLACEMENT_BUILD=$(CONGESTION_DIR) > /dev/null
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETTINGS=$(FLOW_SETTINGS) CONGESTION_DEF=$(FLOW_FINAL).def \
+	  CONGESTION_UNITS=$(CONGESTION_DIR)/placement_units.tsv CONGESTION_REPORT=$(FLOW_BUILD)/5_grt_congestion.rpt \
+	  CONGESTION_BOX="$(CONGESTION_BOX)" $(OPENROAD) -no_init -no_splash -exit scripts/congestion_nets.tcl \
+	  > $(CONGESTION_DIR)/congestion_nets.log 2>&1 || { tail -20 $(CONGESTION_DIR)/congestion_nets.log; exit 1; }
+	@grep -E "^(congestion_nets|  )" $(CONGESTION_DIR)/congestion_nets.log
+
 # Worst setup slack by class of start and end register group on a stage's database, at
 # slow with the derates and uncertainty; placement estimates unless CLASSES_WIRES names
 # global_route, or routed for the extracted wires as the routed ECO reads them. Behind the
