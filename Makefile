@@ -220,6 +220,7 @@ FLOW_DESIGN_NAME := $(LEVEL)
 -include scripts/path_classes.mk
 -include scripts/netlist_release.mk
 -include scripts/bench_release.mk
+-include scripts/bench_latency.mk
 
 # CI steps on the placed layout, after the flow's folders are known
 .PHONY: ci-function ci-equiv ci-early
