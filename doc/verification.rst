@@ -498,7 +498,8 @@ Release 1.5: nse2k
 The bench and the model take the define ``NSE2K``, as the RTL does, and without it they preprocess to release
 1.4's text. ``make bench-release`` runs both files of the working tree and of release 1.4 (``cd5d40d``, from
 ``git archive``) through the simulator's preprocessor without defines, drops blank lines and requires equal
-text (2,265 and 568 lines). ``make test-bench-release`` changes one line of a copy of the model and must see
+text (2,265 and 568 lines), apart from the one hunk of the model that section "Judge edges and the export
+latency" below gives. ``make test-bench-release`` changes one line of a copy of the model and must see
 the check fail. ``make nse-netlist-release`` synthesizes release 1.4's RTL with today's scripts and requires
 nse's netlist to be byte-identical to it, and ``make test-nse-netlist-release`` changes one gate and must
 see the comparison fail. All four run in CI.
@@ -506,7 +507,7 @@ see the comparison fail. All four run in CI.
 Under ``NSE2K`` the model holds 2,048 tones and 128 groups, the twelve memory selects with 1,024-word tone
 and power windows (address bit 9 the bank) and 512-word covariance memories (bit 9 ignored), the seven-way
 covariance placement, the 10-bit MEM_ADDRESS, the ID 0x4E4B_0303, the repacked proposal and the export
-latency, which is one constant of the model (8) that the bench's latency check reads. ``nse2k``'s bench has
+latency (8), which the bench's latency check reads from the model. ``nse2k``'s bench has
 twelve runs, as design_nse2k.json lists them. The workload sweeps tones 0 to 2,047 three times and reads
 back the first and last words of both banks of every memory. The groups run is followed by ``test=banks``,
 which covers groups 63 and 64 in one symbol, group 127, tone 2,047 followed by tone 0, repeated tones at
@@ -556,8 +557,134 @@ that is not kept as a test case.
 The three control mutants that survive in ``nse2k``'s draw are those of ``nse`` below (the snapshot busy
 flag stuck at 0, ``~finish`` stuck at 1 in the input stage, and the inverted slot-timer tap in the load
 enable of side-information bank 1). 288 extra seeded runs and two directed cases gave traces equal to the
-unmutated RTL's. The bench's judge-edge rule for SWAP_ENABLE does not follow the latency constant, so a
-spare-cycle stage ahead of the power update would need that rule changed too.
+unmutated RTL's.
+
+Judge edges and the export latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor judges lines 2m and 2m + 1 of a vector accepted at edge A at A + R + m + 4, and reads
+SWAP_ENABLE there. In the RTL the power update counts its steps from the vector's slicer edge, and it takes
+R from the edges at which the lanes register each line's power, 5 + floor((28 + l) / LANES). So the judge
+edges follow LANES and the depth of the pipeline ahead of the lanes' product registers, and nothing after
+them. Neither stage that ``NSE2K`` can switch on lies ahead of them. The averager's select stage
+(``COV_SELECT_REGISTER``) sits between the covariance read registers and the export FIFO, which the power
+update never passes. Power pair 3's relay stage (``POWER_RELAY_PAIRS``) sends the pair's read one edge
+earlier and takes its write one edge later, so its stage 1 and its judge edge stay where they are.
+
+We measured this with scripts/judge_edges_tb.sv, which wraps the bench, records each acceptance of an
+``eval`` vector without ``hold`` and each judgement of the power update (``judge_valid``), and compares the
+offsets with the model's rule. On the workload every copy of ``nse2k``'s RTL below judged every pair at one
+offset in all 4,166 vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Copy of nse2k's RTL
+     - Export latency
+     - Judge edges, pairs 0 to 3
+   * - as built (pair 3 relayed, no select stage)
+     - 8
+     - A + 17, 18, 19, 20
+   * - ``COV_SELECT_REGISTER`` = 1
+     - 9
+     - A + 17, 18, 19, 20
+   * - ``POWER_RELAY_PAIRS`` = 0 and = 4'b1111
+     - 8
+     - A + 17, 18, 19, 20
+   * - ``LANES`` = 4
+     - 8
+     - A + 15, 16, 17, 18
+   * - one register ahead of the slicers (tests/cases/judge_front_stage.sed)
+     - 9
+     - A + 18, 19, 20, 21
+
+Release 1.4's rule already took LANES from the ID register, but it wrote the product edge as a bare 5, and
+``nse2k``'s export latency was a constant of its own. The model now names the product edge ``PRODUCT_EDGE``
+(5) and takes both from it: the judge edges as before, and under ``NSE2K`` the export latency as
+``PRODUCT_EDGE`` + 3 + ``COV_SELECT_STAGES``. A stage ahead of the lanes is then one change of
+``PRODUCT_EDGE``, which moves the export and every judge edge, and the averager's select stage is one change
+of ``COV_SELECT_STAGES``, which moves the export alone. The rule deliberately does not read the export
+latency, because the select stage raises it to 9 with no judge edge moved.
+
+A judge edge one cycle off can't be seen through SWAP_ENABLE alone, because the register changes 10 or 11
+edges after a write's setup phase and the pair's window runs to the end of the transfer (section "Not
+covered"). Release 1.4's rule passed the SWAP_ENABLE run on the copy whose edges moved. ``nse2k``'s bench
+therefore also holds each proposal to its pair's judge edge J at the swap port. A proposal enters the FIFO at
+J + 1 at the earliest and is taken one edge later, so none may be taken before J + 2. A proposal taken just
+after an edge at which ``swap_valid`` was low entered the empty FIFO at that edge, and nothing can have held
+it back before, since at slots of 8 cycles or more no vector leaves proposals pending for the next. It must
+then be taken exactly at J + 2. Each run prints how many proposals met each rule. In the sign-off runs
+between 211 and 4,245 proposals a run met the exact rule, except in the collisions run, which makes no
+proposal. ``nse``'s bench keeps release 1.4's checks, so this check is ``nse2k``'s only.
+
+``make LEVEL=nse2k bench-latency-nine`` shows both rules on two copies of the RTL at latency 9. One sets
+``COV_SELECT_REGISTER`` in a copy of rtl/nse_pkg.sv and ``COV_SELECT_STAGES`` to 1 in a copy of the model.
+The other adds a register ahead of the slicers to a copy of rtl/nse_input.sv, delaying the slicers and the
+group start together, and sets ``PRODUCT_EDGE`` to 6. Each runs the workload and the SWAP_ENABLE test under
+scripts/judge_edges_tb.sv, once with the model as it is and once with release 1.4's rule put back by
+tests/cases/judge_rule_old.sed. The target passes only when the model's rule passes all four runs with the
+measured edges and latency 9, release 1.4's rule passes the select stage, and it fails the front stage on
+both runs with proposals taken three edges after its judge edges and with the measured edges against it.
+
+.. code-block:: text
+
+   bench_latency: select, new rule, workload: BENCH PASS, latency 9, judged at A + 17 18 19 20, rule A + 17 18 19 20 (status 0)
+   bench_latency: select, old rule, workload: BENCH PASS, latency 9, judged at A + 17 18 19 20, rule A + 17 18 19 20 (status 0)
+   bench_latency: front, new rule, workload: BENCH PASS, latency 9, judged at A + 18 19 20 21, rule A + 18 19 20 21 (status 0)
+   bench_latency: front, new rule, swapenable: BENCH PASS, judged at A + 18 19 20 21, rule A + 18 19 20 21 (status 0)
+   bench_latency: front, old rule, workload: BENCH FAIL stopped after 20 failures, judged at A + 18 19 20 21, rule A + 17 18 19 20 (status 0)
+   BENCH FAIL cycle 28142 (225140.000 ns): proposal 75c5c800 (tone 0 line 1) taken at cycle 28142 from an empty FIFO, 3 edges after its judge edge 28139, not 2
+   bench_latency: front, old rule, swapenable: BENCH FAIL stopped after 20 failures, judged at A + 18 19 20 21, rule A + 17 18 19 20 (status 0)
+   BENCH FAIL cycle 20664 (165316.000 ns): proposal 68072000 (tone 0 line 4) taken at cycle 20664 from an empty FIFO, 3 edges after its judge edge 20661, not 2
+   PASS bench_latency: the bench's rule passes both stages at latency 9, release 1.4's rule passes the select stage and fails the front stage
+
+On a scratch copy of the bench without the proposal edge check, the target failed as it must, because
+release 1.4's rule then passed both runs of the front stage. The target runs in CI, after ``nse2k``'s bench.
+It takes 11 s, and it is the only run that shows the rule still moving with a stage ahead of the lanes and
+the port check still able to catch a rule one edge off, which the bench's own runs at latency 8 can't show.
+
+Without the define, the model's text differs from release 1.4's by the name ``PRODUCT_EDGE`` alone: its
+declaration and the one line of the rule that reads it. ``make bench-release`` now compares each file's
+difference from release 1.4 with a committed expected patch where one exists
+(scripts/bench_release_nse_model_pkg.diff, written by ``make bench-release-patch``). The two must be equal
+line for line, so any other difference fails, and so does a missing listed line. The bench has no patch and
+must still equal release 1.4's text. We chose this over leaving the rule out of the comparison or keeping
+release 1.4's rule for ``nse`` alone behind the define, because either would let ``nse``'s rule drift from
+``nse2k``'s without a failing check. ``make test-bench-release`` fails the model whose memory size leaked
+from ``nse2k`` (5 differing and 3 listed lines) and the model with release 1.4's rule put back (1 differing
+and 3 listed lines), and passes the bench in both.
+
+``make judge-table`` (also run by the target) prints the rule's edges for LANES 3 to 6 from release 1.4's
+model, ``nse``'s and ``nse2k``'s, requires the three to be equal, and requires ``PRODUCT_EDGE`` = 6 to move
+every edge by one. At LANES = 3 all three give A + 17, 18, 19 and 20. ``nse``'s twelve sign-off runs print
+the same lines as at the previous commit, and ``nse2k``'s twelve the same apart from the new count of
+proposal edges (compared log by log without the simulator's own closing lines).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Design
+     - Result
+   * - ``signoff run signoff/nse2k.toml --only lock,design,bench,coverage,mutants``
+     - nse2k RTL, 8.0 ns
+     - Bench 16 of 16, latency 8, 10.42 M vectors/s. 100% of lines (817) and branches (347), 30 of 30
+       mutants, 17 of 20 in control. Lock not applicable in the worktree (no lock folder beside it)
+   * - ``signoff run signoff/nse.toml --only lock,design,bench,coverage,mutants``
+     - nse RTL, 8.0 ns
+     - Bench 16 of 16, latency 8, 10.42 M vectors/s. 100% of lines (749) and branches (333), 30 of 30
+       mutants, 17 of 20 in control. Lock as above
+   * - ``make LEVEL=nse2k bench-latency-nine``
+     - two copies of nse2k's RTL at latency 9
+     - Pass, with release 1.4's rule failing the front stage as it must
+   * - ``make bench-release``, ``make test-bench-release``
+     - nse without the define
+     - Pass with the listed hunk, and both failing cases fail
+
+The three surviving control mutants of both levels are those listed above and in section "Not covered". The
+port check of proposal edges did not catch them, since none moves a judge edge or a proposal.
 
 Memory power
 ------------
@@ -627,7 +754,8 @@ Not covered
 * A mask that takes effect up to 8 edges late can't be told apart at the ports. The core writes
   SWAP_ENABLE 10 to 11 edges after the setup phase and the transfer ends 8 to 10 edges after that, so such a
   design still meets the rule of review row R15. Delays of 1 to 8 edges survived the bench, 9 was caught on
-  one seed of two, and 10 or more on both.
+  one seed of two, and 10 or more on both. ``nse2k``'s bench holds the judge edge itself to the port through
+  the proposals' edges, but a mask whose value is delayed while the judge edge stays is still unseen.
 * The rule that proposals already pending when a bit is cleared are still sent can't be seen at the ports:
   a proposal is pending for at most 5 edges, fewer than the 10 before the register changes. The FIFO half of
   the rule is checked.
