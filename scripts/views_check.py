@@ -16,6 +16,9 @@ def fail(text):
 # DEF: die, pins and the layers that its wires use
 def read_def(path):
     text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if not design:
+        fail(f"no design name read from {path}")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
@@ -39,12 +42,16 @@ def read_def(path):
                 xs = sorted([x + sign * xl, x + sign * xh])
                 ys = sorted([y + sign * yl, y + sign * yh])
                 shapes.append((layer, xs[0] / units, ys[0] / units, xs[1] / units, ys[1] / units))
-    return die, pins
+    return design.group(1), die, pins
 
 
 # LEF abstract: size, pins and obstruction layers
 def read_lef(path):
     text = open(path).read()
+    macros = re.findall(r"^MACRO (\S+)$", text, re.M)
+    foreign = re.findall(r"^  FOREIGN (\S+) ", text, re.M)
+    if len(macros) != 1:
+        fail(f"{path} holds {len(macros)} macros, where one was expected")
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", text)
     if not size:
         fail(f"no SIZE read from {path}")
@@ -63,7 +70,7 @@ def read_lef(path):
                     fail(f"no reading of '{line.strip()}' in pin {name} of {path}")
     obstruction = re.search(r"\n  OBS\n(.*?)\n  END\n", text, re.S)
     layers = set(re.findall(r"LAYER (\S+) ;", obstruction.group(1))) if obstruction else set()
-    return (float(size.group(1)), float(size.group(2))), pins, layers
+    return macros + foreign, (float(size.group(1)), float(size.group(2))), pins, layers
 
 
 def sides(shapes, width, height):
@@ -79,9 +86,11 @@ def outline(shapes):
 
 
 def check_abstract(def_path, lef_path, obstruction_layers):
-    die, def_pins = read_def(def_path)
+    design, die, def_pins = read_def(def_path)
     width, height = die[2] - die[0], die[3] - die[1]
-    size, lef_pins, lef_obstructions = read_lef(lef_path)
+    names, size, lef_pins, lef_obstructions = read_lef(lef_path)
+    if set(names) != {design}:
+        problems.append(f"abstract names {' and '.join(sorted(set(names)))}, the DEF's design is {design}")
     if abs(size[0] - width) > 0.001 or abs(size[1] - height) > 0.001:
         problems.append(f"abstract size {size[0]} x {size[1]} um, die {width} x {height} um")
     for name in sorted(set(def_pins) ^ set(lef_pins)):
@@ -101,7 +110,7 @@ def check_abstract(def_path, lef_path, obstruction_layers):
     if lef_obstructions != set(obstruction_layers):
         problems.append(f"abstract obstructs {' '.join(sorted(lef_obstructions))}, "
                         f"expected {' '.join(obstruction_layers)}")
-    print(f"views_check: abstract {size[0]} x {size[1]} um, {len(lef_pins)} pins, "
+    print(f"views_check: abstract {names[0]} {size[0]} x {size[1]} um, {len(lef_pins)} pins, "
           f"obstructions on {' '.join(sorted(lef_obstructions))}")
 
 
@@ -182,16 +191,22 @@ def lookup(table, templates, values):
             + (1 - u) * v * rows[i0][j1] + u * v * rows[i1][j1])
 
 
-def model_arcs(path):
+def model_arcs(path, design):
     library, templates = parse_liberty(path)
     cells = [g for g in library["groups"] if g["type"] == "cell"]
     if len(cells) != 1:
         fail(f"{path} holds {len(cells)} cells, where one was expected")
+    if cells[0]["arguments"] != [design] or not library["arguments"][0].startswith(design + "_"):
+        problems.append(f"{path}: library {library['arguments'][0]} and cell {cells[0]['arguments'][0]}, "
+                        f"the DEF's design is {design}")
     arcs = {}
     groups = cells[0]["groups"]
     pins = [g for g in groups if g["type"] == "pin"]
     pins += [p for bus in groups if bus["type"] == "bus" for p in bus["groups"] if p["type"] == "pin"]
     for pin in pins:
+        # An output's own capacitance is the block's wire to its pin. The model's delays count
+        # it in the net's load, and an analysis adds it to the chip's load.
+        own = float(pin["attributes"].get("capacitance", "0")) if pin["attributes"].get("direction") == "output" else 0.0
         for timing in (g for g in pin["groups"] if g["type"] == "timing"):
             kind = timing["attributes"].get("timing_type")
             clock = timing["attributes"].get("related_pin")
@@ -205,13 +220,13 @@ def model_arcs(path):
             else:
                 continue
             for table in (g for g in timing["groups"] if g["type"] in names):
-                arcs[(pin["arguments"][0], check, names[table["type"]], clock)] = (table, templates)
+                arcs[(pin["arguments"][0], check, names[table["type"]], clock)] = (table, templates, own)
     return arcs
 
 
 # timing model against the block's own timing at the model's corner
-def check_model(library_path, timing_path, tolerances):
-    arcs = model_arcs(library_path)
+def check_model(library_path, timing_path, tolerances, design):
+    arcs = model_arcs(library_path, design)
     block = {}
     for line in open(timing_path):
         words = line.split()
@@ -233,10 +248,10 @@ def check_model(library_path, timing_path, tolerances):
     worst = {}
     for key in sorted(set(arcs) & set(block)):
         value, clock_transition, third = block[key]
-        table, templates = arcs[key]
+        table, templates, own = arcs[key]
         model = lookup(table, templates, {
             "related_pin_transition": clock_transition, "input_net_transition": clock_transition,
-            "constrained_pin_transition": third, "total_output_net_capacitance": third})
+            "constrained_pin_transition": third, "total_output_net_capacitance": third + own})
         difference = model - value
         check = key[1]
         if abs(difference) > abs(worst.get(check, (0.0,))[0]):
@@ -258,12 +273,13 @@ parser.add_argument("models", nargs="*", help="LIBERTY=PORT_TIMING, one a corner
 arguments = parser.parse_args()
 
 check_abstract(arguments.layout, arguments.lef, arguments.obstructions.split())
+design = read_def(arguments.layout)[0]
 for pair in arguments.models:
     library, _, timing = pair.partition("=")
-    check_model(library, timing, (arguments.check_tolerance, arguments.delay_tolerance))
+    check_model(library, timing, (arguments.check_tolerance, arguments.delay_tolerance), design)
 for problem in problems[:20]:
     print(problem)
 if problems:
     fail(f"{len(problems)} differences between the views and the layout")
-print(f"PASS views_check: abstract and {len(arguments.models)} timing models agree with the layout, "
+print(f"PASS views_check: abstract and {len(arguments.models)} timing models of {design} agree with the layout, "
       f"checks within {arguments.check_tolerance} ns, delays within {arguments.delay_tolerance} ns")
