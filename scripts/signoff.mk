@@ -402,6 +402,32 @@ test-views-clash:
 views-clash-bad:
 	$(call views_clash,$(SIGNOFF_FINAL_GDS),$(dir $(CLASH_LOG))clash_module.v)
 
+# figures of nse2k's layout for the integration notes
+# One run renews the feed points, the pin table and doc/nse2k_layout.rst from the final
+# layout: the outline, the port registers' mean clock arrival with the tree's insertion
+# and skew at every corner (the clock-tree check's figures), and the feed points. The
+# clock check reads sign-off's parasitics where they are newer than the layout, and
+# extracts its own otherwise. INTEGRATION_LAYOUT names the run or commit that made the
+# layout, as the tables' titles give it:
+#   make integration-figures LEVEL=nse2k INTEGRATION_LAYOUT="release run, commit abc1234"
+# The name reaches the scripts through the environment, so it may hold quotes.
+INTEGRATION_LAYOUT ?=
+export INTEGRATION_LAYOUT
+INTEGRATION_FIGURES_nse2k := doc/nse2k_layout.rst
+
+.PHONY: integration-figures
+integration-figures: $(KIT_IHP)/kit.tcl
+	@test -n "$(INTEGRATION_FIGURES_$(LEVEL))" || { echo "FAIL integration_figures: $(LEVEL)'s figures are its release run's and stay as recorded"; exit 1; }
+	@test -n "$$INTEGRATION_LAYOUT" || { echo "FAIL integration_figures: INTEGRATION_LAYOUT names no run or commit"; exit 1; }
+	$(call need,integration_figures,$(SIGNOFF_FINAL_DEF))
+	$(MAKE) --no-print-directory feed-points FEED_DEF=$(SIGNOFF_FINAL_DEF)
+	$(MAKE) --no-print-directory doc-pins
+	$(call clock_tree,ports,$(CLOCK_CORNERS),$(CLOCK_SKEW_NS),,record)
+	python3 scripts/integration_figures.py --level $(LEVEL) --def $(SIGNOFF_FINAL_DEF) --layout-name "$$INTEGRATION_LAYOUT" \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes')" \
+	  $(foreach corner,$(CLOCK_CORNERS),--clock $(CLOCK_DIR)/ports_$(corner).log $(CLOCK_DIR)/ports_$(corner).tsv) \
+	  --power $(FEED_OUTPUT) --output $(INTEGRATION_FIGURES_$(LEVEL))
+
 # pin table
 # The integration notes include each level's pin table, which is written from its final
 # DEF. After a new layout, make doc-pins renews it. nse2k's table also lists every pin,
