@@ -128,14 +128,25 @@ lines += list_table(
     ["Interface, clock, registers"] + [label for _, label in CORNERS],
     rows)
 sources = sorted({clocks[corner]["parasitics"] for corner, _ in CORNERS})
-lines += [f"Parasitics: {'; '.join(sources)}.", ""]
+if all(source.startswith("extracted, ") for source in sources):
+    lines += ["The clock figures rest on sign-off's extracted parasitics.", ""]
+elif all(source.startswith("extracted here") for source in sources):
+    lines += ["The clock figures rest on our own extraction with the kit's nominal rules, not on sign-off's "
+              "parasitics, which scale the capacitance for each corner.", ""]
+else:
+    fail(f"the clock figures rest on {'; '.join(sources)}")
 
 # feed points
 lines += list_table(
     f"Feed points of {arguments.level}, {arguments.layout_name}",
     ["Net", "Feed points"],
     [[net, f"{count}"] for net, count in sorted(feeds.items())])
-lines += [f"The points are those of {arguments.power} ({feed_header.lstrip('# ')}).", ""]
+grid = re.search(r"TopMetal2 pitch (\S+) um, offset (\S+) um", feed_header)
+if not grid:
+    fail(f"no pitch and offset read from the first line of {arguments.power}")
+lines += [f"The points are those of {arguments.power}, where TopMetal2 straps of the chip at a pitch of "
+          f"{grid.group(1)} um, the first VDD strap {grid.group(2)} um above the south edge, cross the block's "
+          f"TopMetal1 straps.", ""]
 
 with open(arguments.output, "w") as out:
     out.write("\n".join(lines))
