@@ -17,9 +17,10 @@ nse2k, the 2,048-tone derivative
 
 Release 1.5 adds a second hard macro, ``nse2k``, for lines with up to 2,048 upstream tones. It is built from
 the same RTL as ``nse`` with the define ``NSE2K`` and also serves eight lines a copy, at 125 MHz with the same
-clocks, resets, port budgets, handshakes and register bus. ``nse`` stays release 1.4 in function, pins and
-layout. The table gives what the chip sees change. The interface document's section "nse2k" gives each of them
-exactly.
+clocks, resets, port budgets, handshakes and register bus. It holds about 38,500 synthesized cells and 17
+512x64 SRAMs of the same kit macro as ``nse``. ``nse`` stays release 1.4 in function, pins and layout, and a
+chip may carry both blocks. The table gives what the chip sees change. The interface document's section
+"nse2k" gives each of the port and register changes exactly.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,15 @@ exactly.
    * - Item
      - ``nse``
      - ``nse2k``
+   * - Name of every hand-off view
+     - ``nse``
+     - ``nse2k``
+   * - Die
+     - 2,463.84 x 1,663.20 um
+     - 3,125.28 x 2,101.68 um in the current layout (table "Outline of nse2k" below)
+   * - Signal pins
+     - 449
+     - 451, with the two wider buses below
    * - ``feq_tone``
      - ``[9:0]``, tones 0 to 1,023
      - ``[10:0]``, tones 0 to 2,047
@@ -57,12 +67,163 @@ marks the wider memory window. Firmware that serves both blocks picks the propos
 ID. The export still carries 28 words a group, and the coefficient engine takes the group number from the
 wider ``cov_group``.
 
-Every hand-off view of the derivative is named ``nse2k``: the netlist's module, the GDS top cell, the LEF macro
-and the Liberty cell. The view checks compare these names with each other. The RTL's top module stays
-``nse``, so a chip simulation on RTL instantiates ``nse`` built with ``NSE2K``. The outline, pin places, clock
-arrivals at the port registers and power of ``nse2k`` follow from its own layout and are given here after its
-release run. The power budget for each copy stays at most 38.0 mW at 125 MHz on the sustained workload, as
-for ``nse``.
+The figures of ``nse2k``'s layout below are those of its current layout, the layout with the reset trees
+(commit ``b9a100a``, run record "nse2k first full pass"), which has not had a whole sign-off yet. They are
+generated, and after a new layout one command renews them all, with the layout's run or commit in every
+table's title::
+
+   make LEVEL=nse2k integration-figures INTEGRATION_LAYOUT="release run, commit <commit>"
+
+It writes the feed points (signoff/nse2k_power.toml), the pin table (doc/nse2k_pins.rst) and the outline,
+clock and feed point tables (doc/nse2k_layout.rst). ``make LEVEL=nse2k views`` then writes the views and
+holds the abstract to the new pin table.
+
+Names of the views
+~~~~~~~~~~~~~~~~~~
+
+Sign-off takes a block's top from its design JSON, which names the RTL's top module ``nse`` for both levels,
+and has no setting for a layout or netlist whose top carries another name. It runs the bench on the
+final netlist with the design as its ``dut``, and the DRC and LVS decks read the design's top cell. So
+synthesis, the layout and sign-off keep the name ``nse`` for ``nse2k`` too, and its final DEF and GDS
+(build/flow_nse2k/nse2k_final.def and .gds) name the design ``nse``. The name ``nse2k`` is given at the
+views. ``make LEVEL=nse2k views`` first writes every view under the name ``nse`` from the signed-off files,
+with the same scripts as for ``nse``, into build/integration/nse2k/views_signed, and then renames them into
+build/views_nse2k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View in build/views_nse2k
+     - Names changed
+     - Renamed from
+   * - ``nse2k.gds``
+     - Top cell ``nse`` to ``nse2k``. The 18 via cells that the DEF reader makes take the prefix ``nse2k_``
+       (``nse2k_VIA_Via1_XX``), since they are the block's own and not the kit's.
+     - The signed-off GDS
+   * - ``nse2k.def``
+     - ``DESIGN``
+     - The signed-off DEF
+   * - ``nse2k_synth.v``, ``sky130/nse2k.v``
+     - The module
+     - The synthesized IHP and sky130 netlists
+   * - ``nse2k.lef``
+     - ``MACRO``, ``FOREIGN`` and ``END``
+     - The abstract written from the signed-off DEF
+   * - ``nse2k.v``
+     - The module
+     - The netlist written from the signed-off DEF
+   * - ``nse2k_<corner>.lib``
+     - Library ``nse2k_<corner>`` and cell ``nse2k``
+     - The timing model written at that corner
+   * - ``nse2k_<corner>.spef``
+     - ``*DESIGN``
+     - The parasitics written at that corner
+   * - ``sdc/nse2k_<mode>_<corner>.sdc``
+     - ``current_design``
+     - The standalone constraints written for that mode and corner
+
+Three checks run with the views. ``views-names`` renames each view back and requires it to equal its
+source byte for byte, so a view can differ from the signed-off files by its names alone. It also fails on a
+file of the folder that still carries the name ``nse`` or that it does not compare. The view check of
+section "Hand-off views" runs on the renamed abstract, models, parasitics and constraints against the
+renamed DEF, and requires the DEF's design, the abstract's macro and each model's cell to carry one name.
+``views-pins`` holds the abstract to ``nse2k``'s own pin table below (``nse`` keeps its check against
+release 1.2's pins). ``make test-views-names``, ``test-views-pins`` and ``test-views-check`` with
+``LEVEL=nse2k`` show each check failing on a bad input: an abstract whose ``feq_valid`` changed direction
+and a GDS with one coordinate moved by 5 nm beside the names, ``feq_valid`` moved to the south edge and
+``feq_data[100]`` moved 0.96 um inside its bus, and a model with 10 ns more setup.
+
+``make views-clash`` compares the two blocks' views for a chip that holds both. Before the renaming they
+share the top cell, the module, the LEF macro and the Liberty cell ``nse``, with different contents, which
+``make test-views-clash`` shows. After it the views share 198 GDS cells, all of them the kit's cell and
+memory layouts with equal contents, and the three IHP wrapper modules (``nse_sync``, ``nse_clock_gate`` and
+``nse_sram_512x64``) with equal text. The netlists are flat, so no other module of the block stands in them.
+The 17 via cells that both layouts hold today are equal too, but a later layout could make one of the same
+name with other shapes, so ``nse2k``'s take its prefix. The sky130 reference netlists share only the sky130
+wrapper modules, with equal text.
+
+The RTL of the two blocks cannot be compiled into one simulation, because ``nse2k``'s RTL is module ``nse``
+and its units, built with ``NSE2K``, share their module names with ``nse``'s. A chip simulation that holds
+both takes ``nse2k.v`` (or ``nse2k_synth.v``) with the kit's cell and memory models beside ``nse``'s RTL.
+
+Outline and pins of nse2k
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle at 1.5:1 with the long side east-west, with its core inside a ring that holds no
+cells, as ``nse``'s. The 17 memories stand flat in six rows of three with three channels between them
+(specification, section "nse2k, a 2,048-tone derivative").
+
+.. include:: nse2k_layout.rst
+   :start-after: .. figures: outline
+   :end-before: .. figures: clock
+
+The pins follow the edges of ``nse``: the FEQ input on the west edge, the export and proposals on the east
+edge, and APB, scan, resets and ``clk`` on the south edge, on Metal3 on the west and east edges and Metal2 on
+the south one. The north edge has no signal pins. The tables are generated from the final DEF by ``make
+LEVEL=nse2k doc-pins`` (scripts/pin_table.py), and the last one gives every signal pin's centre, against
+which ``views-pins`` holds the abstract, so that a later layout that moves any pin fails ``make LEVEL=nse2k
+views`` until the table is written again. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+whole block, and the chip routes over it on TopMetal2, as over ``nse`` (section "Routing over the block").
+
+.. include:: nse2k_pins.rst
+
+Clocks and port budgets of nse2k
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``nse2k`` was closed to ``nse``'s targets: ``clk`` 8.0 ns with 0.24 ns of setup uncertainty, ``pclk`` 20 ns,
+both clocks 40 ns in scan shift, and the ``clk`` insertion within 2.7 ns and its skew within 0.6 ns at the
+slow corner over every sink, the 17 memory clock pins included. ``clk`` enters on the south edge below the
+middle column gap (table "Signal pins" above). The table gives the mean clock arrival at each interface's port registers, from which the port budgets
+count, measured by our clock-tree check (``make LEVEL=nse2k clock-tree``) at each corner without the 5%
+derates.
+
+.. include:: nse2k_layout.rst
+   :start-after: .. figures: clock
+   :end-before: .. figures: feed points
+
+The port budgets are ``nse``'s (section "Port budgets"): FEQ input 3.9 ns, covariance export 4.8 ns, bit-swap
+proposals 3.5 ns, and APB 8.0 ns input and 9.0 ns output delay against ``pclk``, with the same drivers, loads
+and minimum delays of 0 ns. The standalone constraints in build/views_nse2k/sdc hold them as plain numbers
+for each mode and corner, with the reference registers of this layout in their header. ``make LEVEL=nse2k
+views`` finds every port slack under them within 1 ps of the project's constraints at the slow corner.
+
+Power of nse2k
+~~~~~~~~~~~~~~
+
+``nse2k`` has ``nse``'s one supply, VDD at 1.2 V and VSS. Its TopMetal1 straps run north-south over the
+whole height of the block, 41 of each net, 4 um wide at a pitch of 75.6 um (table "Supply pins" above), and
+they are its only supply pins. Unlike ``nse`` it has no shorter straps by the west and east edges. The chip
+feeds the block from TopMetal2 straps that cross them, as for ``nse`` (section "Power"). With the same chip
+grid of one VDD and one VSS strap in every 150 um, VSS 75 um north of VDD and the first VDD strap 75 um north
+of the south edge, 14 straps of each net cross the block. ``make LEVEL=nse2k feed-points`` places a feed
+point at every crossing and writes them into signoff/nse2k_power.toml, from which sign-off solves the
+static drop.
+
+.. include:: nse2k_layout.rst
+   :start-after: .. figures: feed points
+
+Sign-off's static drop was 1.18 mV on the first routed layout and 0.87 mV on the current one, against the
+36 mV of 3% at 1.2 V that the two levels share, and its power 28.10 and 27.31 mW (run record "nse2k first
+full pass"). Our count with the memories' clock edges gave 37.08 mW on the first layout. The chip's budget
+should take the count, at most 38.0 mW for each copy at 125 MHz on the sustained workload.
+
+Test access of nse2k
+~~~~~~~~~~~~~~~~~~~~
+
+Test access runs through the same APB memory window as in ``nse``, with the memory select and address
+widened. MEM_SELECT names the tone table (0), the power pairs 0 to 3 (1 to 4), each over its two banks, and
+the covariance memories 0 to 6 (5 to 11). A read, write or fill with MEM_SELECT 12 to 15 ends with
+``apb_pslverr`` and accesses no memory. MEM_ADDRESS has 10 bits. For the tone table and a power pair bit 9
+selects the bank (tone bit 10) and bits 8 to 0 the word (tone bits 9 to 1), so that tone 1,500 is
+MEM_ADDRESS 750 (0x2EE). A covariance memory ignores bit 9. A fill writes 1,024 words of the tone table or a
+power pair and 512 of a covariance memory. The ID register reads 0x4E4B_0303. The interface document's
+section "nse2k" gives every word and the outcome when a test access meets traffic.
+
+Full scan has ``nse``'s ports and protocol: 8 chains from ``scan_in[n]`` to ``scan_out[n]``, stitched by
+location, ``scan_en`` and ``test_mode`` high in shift, and each ``scan_in`` and ``scan_out`` pair on the
+south edge below its eighth of the core's width. The chains are longer than ``nse``'s, up to 1,037 flip-flops
+on the first routed layout, whose scan-shift check shifted 3,127 cycles through all 8 (run record "nse2k
+first full pass"). The memories' BIST inputs are tied inactive, as in ``nse``.
 
 Release 1.4
 -----------
@@ -474,9 +635,11 @@ Hand-off views
 
 ``make final`` lays the block out to its final DEF and GDS, and ``make views`` writes the hand-off views from
 that layout into build/views/. ``make signoff`` rebuilds everything from a clean checkout, from both kits'
-synthesis to the GDS, runs the sign-off command and our own checks, and then writes the views. ``make views``
-needs the trace comparison (``make trace-compare``) to be newer than the final layout and the sky130
-netlist.
+synthesis to the GDS, runs the sign-off command and our own checks for each level, then writes the views of
+``nse`` and of ``nse2k`` and compares their names (``make views-clash``). ``make views`` needs the trace
+comparison (``make trace-compare``) to be newer than the final layout and the sky130 netlist. ``make
+LEVEL=nse2k views`` writes the same files for ``nse2k`` into build/views_nse2k/, named ``nse2k`` (section
+"Names of the views"), with ``nse2k.def`` beside them.
 
 .. list-table:: Hand-off views, run record "Release 1.1 sign-off"
    :header-rows: 1
