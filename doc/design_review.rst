@@ -486,4 +486,5 @@ found as stated.
      - low
      - The trunk runs up a gap on Metal4 and along the channels on Metal5. Every view (netlist module, GDS
        top cell, LEF macro, Liberty cell) is named ``nse2k``, and the view checks compare them.
-     - ``make LEVEL=nse2k clock-tree``, and ``make views-check`` once the views are written
+     - ``make LEVEL=nse2k clock-tree``, ``make LEVEL=nse2k views`` (its view checks and ``views-names``)
+       and ``make views-clash``

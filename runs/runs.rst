@@ -527,4 +527,4 @@ power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/re
 sign-off: runs/release_1_3_signoff.rst. Release 1.4 measurement: runs/release_1_4_measurement.rst. Release 1.4
 layout: runs/release_1_4_layout.rst. Release 1.4 sign-off: runs/release_1_4_signoff.rst. nse2k floorplan:
 runs/nse2k_floorplan.rst. nse2k placement: runs/nse2k_placement.rst. nse2k first full pass:
-runs/nse2k_first_signoff.rst.
+runs/nse2k_first_signoff.rst. nse2k hand-off views: runs/nse2k_views.rst.
