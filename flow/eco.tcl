@@ -58,127 +58,17 @@ proc route_repaired_nets {} {
 }
 
 read_routed_wires $::env(FLOW_OUTPUT)
-if {![info exists routed_hold_margin]} {
-  set routed_hold_margin $hold_margin
-}
 puts "timing of the routed design"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# memory inputs near their slew limit
-# A one-stage gate that drives a memory pin passes on the slow edge of its select, which
-# the repairs, aiming at the limits alone, do not mend by sizing (run record "nse2k
-# closure"). Each memory input whose slew on the routed wires exceeds the target gets a
-# buffer beside the pin.
-set memory_input_pins {}
-if {[info exists memory_input_slew_target_ns]} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] > $memory_input_slew_target_ns} {
-        lappend memory_input_pins $pin $iterm
-      }
-    }
-  }
-}
-
-# weak buffers of the clock trunk above the latest registers
-# The tree builder puts some buf_1 and buf_2 inside the trunk, where each adds a slow stage
-# ahead of every register below; the latest registers sat behind one, 5 ps past the
-# insertion limit at slow.
-set trunk_buffers {}
-if {[info exists clock_late_window_ns]} {
-  set sinks [all_registers -clock [get_clocks $clock_port] -clock_pins]
-  set latest 0.0
-  foreach sink $sinks {
-    set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
-  }
-  foreach sink $sinks {
-    if {[get_property $sink arrival_max_rise] < $latest - $clock_late_window_ns} {
-      continue
-    }
-    set net [[$block findITerm [get_full_name $sink]] getNet]
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set buffer [$driver getInst]
-      if {![string match clkbuf_* [$buffer getName]] && [[$buffer getMaster] getName] ni $clock_gate_masters} {
-        break
-      }
-      set registers 0
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![string match clkbuf_* [[$load getInst] getName]]
-            && [[[$load getInst] getMaster] getName] ni $clock_gate_masters} {
-          incr registers
-        }
-      }
-      if {$registers == 0 && [[$buffer getMaster] getName] in $clock_trunk_weak_buffers} {
-        dict set trunk_buffers $buffer 1
-      }
-      set input [$buffer findITerm A]
-      if {$input eq "NULL"} {
-        set input [$buffer findITerm CLK]
-      }
-      if {$input eq "NULL"} {
-        break
-      }
-      set net [$input getNet]
-    }
-  }
-  puts [format "clock: latest register at %.3f ns, %d weak trunk buffers above those within %.2f ns of it" \
-    $latest [dict size $trunk_buffers] $clock_late_window_ns]
-}
-
 # repair, with the fillers out of the way
 remove_fillers
 global_route -start_incremental
-if {[dict size $trunk_buffers] > 0} {
-  set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
-  foreach buffer [dict keys $trunk_buffers] {
-    puts "clock: [$buffer getName] [[$buffer getMaster] getName] sized to $clock_trunk_buffer"
-    $buffer swapMaster $trunk_master
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-foreach {pin iterm} $memory_input_pins {
-  set box [$iterm getBBox]
-  set macro [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set y [expr {$y - [$macro yMin] / double($dbu) < [$macro yMax] / double($dbu) - $y ? $y - 4.0 : $y + 4.0}]
-  puts [format "memory input %s: slew %.3f ns, buffered at %.1f %.1f um" [get_full_name $pin] \
-    [get_property $pin slew_max] $x $y]
-  set_dont_touch [insert_buffer -buffer_cell $memory_input_buffer -load_pins $pin -location [list $x $y] \
-    -buffer_name memory_input -net_name memory_input]
-}
-
-# Crossing registers take the other clock's data through an 8 ns maximum delay with no
-# hold check in functional mode, and shift mode, which times them against the skew of the
-# two trees, is repaired only at the tree stage. A delay cell ahead of each gives back the
-# hold that routing took (run record "nse2k closure").
-if {[info exists crossing_delay_registers]} {
-  set delayed 0
-  foreach pattern $crossing_delay_registers {
-    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == $register_data_pin"] {
-      set_dont_touch [insert_buffer -buffer_cell $crossing_delay_cell -load_pins $pin \
-        -buffer_name crossing_delay -net_name crossing_delay]
-      incr delayed
-    }
-  }
-  puts "crossing registers: $delayed given a $crossing_delay_cell ahead of their data"
-}
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 # Hold buffers go in after the slew repair, and a small one can be left driving a long
 # wire to a memory pin (a buf_1 over 400 um to A_DIN, 0.72 ns against 0.60), so their
 # nets are mended once more.
@@ -202,7 +92,7 @@ if {$limit_violations > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_timing -hold -hold_margin $hold_margin
   repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
   detailed_placement
   check_placement -verbose

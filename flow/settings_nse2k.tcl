@@ -196,22 +196,6 @@ set hold_margin 0.1
 set routed_setup_margin 0.25
 set routed_limit_margin 35
 set routed_wire_scale {slow 1.12 typical 1.0 fast 0.88}
-# Sign-off read hold 2.5 ps under the routed ECO's margin in functional mode, where nse kept
-# 0.110 ns (run record "nse2k closure").
-set routed_hold_margin 0.13
-
-# routed ECO: memory inputs, clock trunk and crossing registers
-# Memory inputs slower than three quarters of the Liberty's 0.595 ns limit on the routed
-# wires get a buffer beside the pin. Weak trunk buffers above the registers within the
-# window of the latest clk arrival are sized up. The APB bridge's registers of clk, which
-# take pclk's data, get a delay cell against shift-mode hold.
-set memory_input_slew_target_ns 0.45
-set memory_input_buffer sg13g2_buf_2
-set clock_late_window_ns 0.1
-set clock_trunk_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
-set clock_trunk_buffer sg13g2_buf_4
-set crossing_delay_registers {u_apb.reg_address* u_apb.reg_write_data*}
-set crossing_delay_cell sg13g2_dlygate4sd1_1
 
 # reset trees
 # The synchronized resets get buffer trees by location after global placement, with
