@@ -67,9 +67,38 @@ marks the wider memory window. Firmware that serves both blocks picks the propos
 ID. The export still carries 28 words a group, and the coefficient engine takes the group number from the
 wider ``cov_group``.
 
-The figures of ``nse2k``'s layout below are those of its current layout, the layout with the reset trees
-(commit ``b9a100a``, run record "nse2k first full pass"), which has not had a whole sign-off yet. They are
-generated, and after a new layout one command renews them all, with the layout's run or commit in every
+The figures of ``nse2k``'s layout below are those of its release layout, the layout with the reset trees
+(commit ``b9a100a``, built unchanged by release 1.5, run record "nse2k closure"). Its clock arrivals come from
+our own nominal extraction. On sign-off's extraction the clock-tree check reads 2.705 ns of insertion and
+0.547 ns of skew at slow, 5 ps over the insertion limit, which stops the command below before it writes the
+tables. The same check gave the port registers' mean arrivals on sign-off's extraction:
+
+.. list-table:: Mean clock arrival at the port registers of nse2k on sign-off's extraction (release layout)
+   :header-rows: 1
+
+   * - Interface, clock
+     - Slow
+     - Typical
+     - Fast
+   * - FEQ input, ``clk``
+     - 2.406 ns
+     - 1.520 ns
+     - 1.009 ns
+   * - Export, ``clk``
+     - 2.444 ns
+     - 1.548 ns
+     - 1.032 ns
+   * - Swap, ``clk``
+     - 2.322 ns
+     - 1.480 ns
+     - 0.994 ns
+   * - APB, ``pclk``
+     - 1.364 ns
+     - 0.873 ns
+     - 0.587 ns
+
+The chip should balance on these, which lie 0.05 to 0.10 ns later at slow and 0.02 to 0.05 ns earlier at
+fast than the generated table below. The tables are generated, and after a new layout one command renews them all, with the layout's run or commit in every
 table's title::
 
    make LEVEL=nse2k integration-figures INTEGRATION_LAYOUT="release run, commit <commit>"

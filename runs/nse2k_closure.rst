@@ -59,16 +59,18 @@ sign-off's extraction. On the layout with the reset trees the worst pins were:
    memory_pin_slew: flow: 4828 pins, 0 over their limit, worst at 99.1% of it
 
 All 39 pins above 0.30 ns but four are driven by an o21ai_1, 41 such gates in all, and the 35 that drive
-their pin from 20 to 76 um away are the slowest. The driver's distance is not the cause by itself. Each of
-these gates is the memory clear's select into a data or address pin, and the select reaches its input with a
-0.9 to 1.1 ns edge after the fan-out over the channel (a nand2_2 driving 0.22 pF, then inv_1 stages). The cells'
-own limit is 2.5 ns, so no repair touches that edge, and a one-stage gate passes it on. The flow's ECO read
-0.589 ns on the worst pin, within the limit by 6 ps, and its repair said it could not reach its aim there
-(0.357 ns with the 35% margin) by sizing, since o21ai has no stronger size.
+their pin from 20 to 76 um away are the slowest. The driver's distance is not the cause by itself. On the
+three paths that we traced (A_DIN[53] and A_DIN[47] of u_mem_power_0_1, A_ADDR[3] of u_mem_cov_2) the gate is
+the memory clear's or the test access's select into the pin, and the select reaches its input with a 0.8 to
+1.1 ns edge after its fan-out over the channel (a nand2_2 driving 0.22 pF, then inv_1 and inv_2 stages). The
+cells' own limit is 2.5 ns, so no repair touches that edge, and the kit has o21ai only in size 1. The flow's
+ECO read 0.589 ns on the worst pin, 6 ps within the limit, and its repair reported that it was still above its
+aim of 0.357 ns (the limit less the 35% margin) and that a stronger driver or a buffer near the pin would cure
+it; it left the pin so.
 
 Holding these gates at their pins, the trial of the first full pass, cost -1.594 ns at global route on the
-memory test read data, because each gate carries the test access and clear selects whose fan-in spans the
-die. We therefore gave the pins their own edge instead:
+memory test read data. We read that as the cost of pulling the selects' fan-in, which spans the die, toward
+every memory's pin edge, and did not trace it further. We therefore gave the pins their own edge instead:
 
 .. list-table:: Attempts on the memory input slew
    :header-rows: 1
@@ -208,7 +210,110 @@ gives the register groups that moved between them:
    176.5      748.9   1425       u_accum.g_entry[].finished[]
    placement_moves: 8522 registers in both, median move 73.2 um, 3594 moved over 100 um
 
-The accumulator's sums, the averager's entries and the APB bridge are the groups bound by nothing. Regions for
-them by the drawn arrangement (the accumulator in channels B and C west of the west gap, the averager in
-channel C, the bridge at channel C's middle) were written but not laid out in this release, so the stability
-target is open.
+On the release settings the same change of the two channels (trial P3 against the layout with the reset
+trees) read +0.045 ns at global route after repair against -0.415 ns, a swing of 0.46 ns.
+
+The accumulator's sums, the averager's entries and the APB bridge are the groups bound by nothing. One trial
+(R1) bound them to boxes by the drawn arrangement (the accumulator in channels B and C west of the west gap,
+the averager's entries in channel C, the bridge at channel C's middle), each with its registers' cones. Its
+placement read -21.8 ns, on the averager's select from u_cov.k into the entries through gates of 2 to 3 ns
+each, and we stopped it there. The boxes were not tried again, so the stability target is open: a small
+change still moves global-route slack by about half a nanosecond.
+
+Flow against sign-off
+---------------------
+
+Worst setup slack by class at func slow on the release layout, from the routed ECO's wires as the flow reads
+them (``make LEVEL=nse2k stage-classes CLASSES_STAGE=7_eco CLASSES_WIRES=routed``) and from sign-off's
+extraction and endpoint slacks (``make LEVEL=nse2k path-classes``, whose own session came within 0.02 ns of
+sign-off's slacks in all six modes and corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flow
+     - Sign-off
+   * - u_memctl.clear_active to u_mem_power_1_1 data inputs
+     - -0.034
+     - +0.008
+   * - u_port_power_1_1.write_pending to u_mem_power_1_1 data inputs
+     - -0.013
+     - +0.028
+   * - cov_ready to the averager's entries
+     - +0.065
+     - +0.188
+   * - u_mem_power_1_1 read data to its read registers
+     - +0.155
+     - +0.159
+   * - u_mem_cov_1 read data to its read registers
+     - +0.156
+     - +0.148
+   * - power pair 1 bank 0 read registers to the update's sums
+     - +0.207
+     - +0.265
+   * - tone table bank 0 read registers to the slicers' error registers
+     - +0.234
+     - +0.303
+
+The memory read classes agree within 8 ps. The flow reads the memory input and register-to-register classes
+0.04 to 0.07 ns worse than sign-off, and the port class from cov_ready 0.12 ns worse, so the flow is
+pessimistic on every listed class and both tables put the memory clear's select into u_mem_power_1_1 first.
+We did not trace the differences further. The flow scales the nominal extraction's capacitance by 1.12 at slow,
+and the port budgets count from the mean clock arrival of the tree as each session times it; our clock check
+on sign-off's extraction puts the latest registers 0.12 ns later than on the nominal one, which points at the
+clock's wires as one part of the difference.
+
+Release layout
+--------------
+
+The release layout is the layout with the reset trees: the flow files that build it are those of commit
+``de0b5dd``. A rebuild with the trial settings of E1 gave the same detailed route to the byte, so the stages
+repeat at the pinned thread counts. Sign-off's figure groups with ``--record`` on it gave the same figures as the
+whole run above, with 19 figures written to runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: bench_vector_interval_cycles=12 bench_lanes=3 bench_export_latency_cycles=8 bench_mvectors_per_s=10.42
+     bench_cycles=84414 synth_cells=38542 die_area_um2=6.5683e+06 core_area_um2=6.3437e+06 cell_area_um2=9.9524e+05
+     wire_length_um=7.0116e+06 power_mw=27.308 period_ns=8 setup_slack_ns=0.00819 hold_slack_ns=0.03446
+     timed_endpoints=42174 exceptions=8 excepted_endpoints=4814 max_delays_ns=8 vector_interval_rounding=33
+
+.. list-table:: Targets on the release layout
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - State
+   * - setup, all modes and corners
+     - +0.008 ns (func slow), +2.985 ns (shift slow)
+     - met
+   * - hold
+     - +0.034 ns (shift fast), +0.0975 ns (func fast)
+     - met, under nse's 0.110 ns margin
+   * - memory input slew
+     - 0.603 ns against 0.595 ns, one pin
+     - open, signoff/pending
+   * - clock insertion and skew at slow, every clk sink and the 17 memory clock pins (own check)
+     - 2.705 and 0.547 ns
+     - insertion open by 5 ps; typical 1.716 and 0.360 ns, fast 1.136 and 0.241 ns pass
+   * - power by sign-off and by the memory count
+     - 27.31 mW and 36.30 mW
+     - met, goal 38.0 mW
+   * - IR drop
+     - 0.87 mV
+     - met, limit 3%
+   * - global route, edges over their free tracks
+     - none, 3,422 over their adjusted capacity
+     - met
+   * - routed ECO's incremental route
+     - clean in both passes, no whole reroute
+     - met
+   * - placement stability
+     - 0.46 ns of global-route slack for 2 um of channel (P3), 0.64 ns with the T1 tree
+     - open
+
+What was not run: the regions for the accumulator, averager and APB bridge went no further than one
+placement; the sizes of
+the hold and setup costs of each ECO change were judged on the flow's wires only, except E1 and E4, which
+sign-off's parasitics, electrical and slack groups judged.

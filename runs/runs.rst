@@ -349,6 +349,110 @@ stands in the sign-off table below.
      - 3,693
      - 0
      - 3,546,977
+   * - nse2k_closure, T1, buffers at logic-driven memory inputs after placement, tree without buf_1
+     - routed ECO (whole reroute)
+     - -0.357
+     - -2.490
+     - 0.134
+     -
+     - 0
+     -
+   * - nse2k_closure, T2, buffers at logic-driven memory inputs after placement, hold margins
+     - routed ECO (whole reroute)
+     - -0.539
+     - -5.161
+     - 0.151
+     -
+     - 0
+     -
+   * - nse2k_closure, T3, T2 with weak trunk buffers sized up at the tree stage
+     - routed ECO
+     - -0.420
+     - -5.019
+     - 0.133
+     -
+     - 0
+     -
+   * - nse2k_closure, P2, T1 with channels A and B at 316 and 248 um
+     - global route
+     - -0.234
+     - -9.158
+     - -0.207
+     -
+     - 0
+     -
+   * - nse2k_closure, E1, ECO memory input buffers, trunk sizing, crossing delays, hold 0.13
+     - routed ECO
+     - -0.023
+     - -0.106
+     - 0.126
+     -
+     - 0
+     -
+   * - nse2k_closure, E2, E1 without trunk sizing
+     - routed ECO
+     - -0.929
+     - -1.780
+     - 0.133
+     -
+     - 0
+     -
+   * - nse2k_closure, E3, ECO memory input buffers and crossing delays
+     - routed ECO
+     - -0.574
+     - -0.629
+     - 0.107
+     -
+     - 0
+     -
+   * - nse2k_closure, E4, ECO memory input buffers
+     - routed ECO
+     - -0.213
+     - -0.213
+     - 0.107
+     -
+     - 0
+     -
+   * - nse2k_closure, E5, E4 with a setup repair in the ECO's second pass
+     - routed ECO
+     - -0.131
+     - -0.131
+     - 0.107
+     -
+     - 0
+     -
+   * - nse2k_closure, E6, E2 with a setup repair in the ECO's second pass
+     - routed ECO
+     - -0.466
+     - -0.473
+     - 0.133
+     -
+     - 0
+     -
+   * - nse2k_closure, E7, one ECO memory input buffer (pins over 0.55 ns)
+     - routed ECO
+     - -0.417
+     - -0.417
+     - 0.100
+     -
+     - 0
+     -
+   * - nse2k_closure, P3, release settings with channels A and B at 316 and 248 um
+     - global route
+     - 0.045
+     - 0.000
+     - 0.088
+     -
+     -
+     -
+   * - nse2k_closure, R1, regions for the accumulator, averager entries and APB bridge
+     - placement (stopped)
+     - -21.784
+     - -7,733.760
+     -
+     -
+     -
+     -
 
 Sign-off's slack and electrical checks on the final layout of each full run, and its die area where the
 record gives it:
@@ -521,10 +625,25 @@ record gives it:
      - 0.110
      - passed
      - 4,097,858
+   * - nse2k_closure, nse2k, layout with the reset trees (commit de0b5dd), SIGNOFF OPEN (slew, record)
+     - 0.008
+     - 0.034, shift mode
+     - 1 slew pin over
+     - 6,568,338
+   * - nse2k_closure, E1, parasitics, electrical and slack only
+     - -0.019
+     -
+     - passed
+     -
+   * - nse2k_closure, E4, parasitics, electrical and slack only
+     - -0.186
+     - 0.031
+     - passed
+     -
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
 power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
 sign-off: runs/release_1_3_signoff.rst. Release 1.4 measurement: runs/release_1_4_measurement.rst. Release 1.4
 layout: runs/release_1_4_layout.rst. Release 1.4 sign-off: runs/release_1_4_signoff.rst. nse2k floorplan:
 runs/nse2k_floorplan.rst. nse2k placement: runs/nse2k_placement.rst. nse2k first full pass:
-runs/nse2k_first_signoff.rst. nse2k hand-off views: runs/nse2k_views.rst.
+runs/nse2k_first_signoff.rst. nse2k hand-off views: runs/nse2k_views.rst. nse2k closure: runs/nse2k_closure.rst.
