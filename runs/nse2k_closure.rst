@@ -10,8 +10,8 @@ Whole sign-off of the layout with the reset trees
 -------------------------------------------------
 
 ``signoff run signoff/nse2k.toml -j 8`` on the layout of commit ``de0b5dd`` (the layout with the reset trees,
-unchanged since ``b9a100a``) took 47 min, 46 of them in DRC, and ended SIGNOFF OPEN with 28 groups passed.
-Function, DRC, LVS, antenna, the grid and IR drop were judged for the first time on this layout and passed.
+unchanged since ``b9a100a``) took 47 min, with DRC the last group to end, and ended SIGNOFF OPEN with 28
+groups passed. Function, DRC, LVS, antenna, the grid and IR drop were judged for the first time on this layout and passed.
 
 .. list-table:: Failing items by class
    :header-rows: 1
@@ -40,21 +40,31 @@ Memory input slew
 -----------------
 
 ``make LEVEL=nse2k memory-pin-slew`` lists every memory input's slew at slow on the routed ECO's wires and on
-sign-off's extraction. On the layout with the reset trees the worst pins were:
+sign-off's extraction. On the layout with the reset trees the worst twenty were:
 
 .. code-block:: text
 
-   pin                                limit   signoff  flow    driver cell      distance um
-   u_mem_power_0_1.u_macro/A_DIN[53]  0.5952  0.6028   0.5899  sg13g2_o21ai_1   76.3
-   u_mem_power_0_1.u_macro/A_DIN[47]  0.5952  0.5220   0.5186  sg13g2_o21ai_1   50.3
-   u_mem_power_3_1.u_macro/A_DIN[46]  0.5952  0.4957   0.5031  sg13g2_o21ai_1   62.5
-   u_mem_power_0_1.u_macro/A_DIN[34]  0.5952  0.4758   0.4770  sg13g2_o21ai_1   47.3
-   u_mem_cov_2.u_macro/A_DIN[50]      0.5952  0.4621   0.4612  sg13g2_o21ai_1   54.8
-   u_mem_power_0_0.u_macro/A_DIN[48]  0.5952  0.4491   0.4420  sg13g2_o21ai_1   50.5
-   u_mem_cov_0.u_macro/A_DIN[59]      0.5952  0.4448   0.4406  sg13g2_o21ai_1   60.7
-   u_mem_cov_2.u_macro/A_ADDR[3]      0.5952  0.4303   0.4295  sg13g2_o21ai_1   35.3
-   u_mem_power_2_0.u_macro/A_DIN[16]  0.5952  0.4257   0.4213  sg13g2_o21ai_1   45.9
-   u_mem_power_3_0.u_macro/A_DIN[57]  0.5952  0.4215   0.4075  sg13g2_o21ai_1   53.2
+   pin                                 limit   signoff  flow    driver cell      distance um
+   u_mem_power_0_1.u_macro/A_DIN[53]   0.5952  0.6028   0.5899  sg13g2_o21ai_1   76.3
+   u_mem_power_0_1.u_macro/A_DIN[47]   0.5952  0.5220   0.5186  sg13g2_o21ai_1   50.3
+   u_mem_power_3_1.u_macro/A_DIN[46]   0.5952  0.4957   0.5031  sg13g2_o21ai_1   62.5
+   u_mem_power_0_1.u_macro/A_DIN[34]   0.5952  0.4758   0.4770  sg13g2_o21ai_1   47.3
+   u_mem_cov_2.u_macro/A_DIN[50]       0.5952  0.4621   0.4612  sg13g2_o21ai_1   54.8
+   u_mem_power_0_0.u_macro/A_DIN[48]   0.5952  0.4491   0.4420  sg13g2_o21ai_1   50.5
+   u_mem_cov_0.u_macro/A_DIN[59]       0.5952  0.4448   0.4406  sg13g2_o21ai_1   60.7
+   u_mem_cov_2.u_macro/A_ADDR[3]       0.5952  0.4303   0.4295  sg13g2_o21ai_1   35.3
+   u_mem_power_2_0.u_macro/A_DIN[16]   0.5952  0.4257   0.4213  sg13g2_o21ai_1   45.9
+   u_mem_power_3_0.u_macro/A_DIN[57]   0.5952  0.4215   0.4075  sg13g2_o21ai_1   53.2
+   u_mem_cov_2.u_macro/A_ADDR[8]       0.5952  0.4137   0.4131  sg13g2_o21ai_1   23.0
+   u_mem_power_0_0.u_macro/A_DIN[47]   0.5952  0.4105   0.4072  sg13g2_o21ai_1   47.9
+   u_mem_cov_0.u_macro/A_DIN[60]       0.5952  0.4097   0.4101  sg13g2_o21ai_1   35.6
+   u_mem_power_3_1.u_macro/A_DIN[47]   0.5952  0.4091   0.4107  sg13g2_o21ai_1   55.9
+   u_mem_power_0_0.u_macro/A_DIN[56]   0.5952  0.4051   0.4099  sg13g2_o21ai_1   56.0
+   u_mem_power_2_0.u_macro/A_DIN[20]   0.5952  0.4012   0.3993  sg13g2_o21ai_1   48.4
+   u_mem_cov_2.u_macro/A_DIN[59]       0.5952  0.3959   0.3982  sg13g2_o21ai_1   28.2
+   u_mem_cov_2.u_macro/A_DIN[40]       0.5952  0.3934   0.3968  sg13g2_o21ai_1   33.3
+   u_mem_cov_2.u_macro/A_ADDR[7]       0.5952  0.3916   0.3901  sg13g2_o21ai_1   20.3
+   u_mem_cov_0.u_macro/A_DIN[50]       0.5952  0.3908   0.3934  sg13g2_o21ai_1   30.8
    memory_pin_slew: signoff: 4828 pins, 1 over their limit, worst at 101.3% of it
    memory_pin_slew: flow: 4828 pins, 0 over their limit, worst at 99.1% of it
 
@@ -211,7 +221,8 @@ gives the register groups that moved between them:
    placement_moves: 8522 registers in both, median move 73.2 um, 3594 moved over 100 um
 
 On the release settings the same change of the two channels (trial P3 against the layout with the reset
-trees) read +0.045 ns at global route after repair against -0.415 ns, a swing of 0.46 ns.
+trees) read +0.045 ns at global route after repair against -0.415 ns, a swing of 0.46 ns, and then -0.733 ns
+after the detailed route and -1.033 ns after the routed ECO, against -0.379 and -0.034 ns.
 
 The accumulator's sums, the averager's entries and the APB bridge are the groups bound by nothing. One trial
 (R1) bound them to boxes by the drawn arrangement (the accumulator in channels B and C west of the west gap,

@@ -445,6 +445,14 @@ stands in the sign-off table below.
      -
      -
      -
+   * - nse2k_closure, P3, the same
+     - routed ECO
+     - -1.033
+     - -2.833
+     - 0.118
+     -
+     -
+     -
    * - nse2k_closure, R1, regions for the accumulator, averager entries and APB bridge
      - placement (stopped)
      - -21.784
