@@ -328,3 +328,31 @@ What was not run: the regions for the accumulator, averager and APB bridge went 
 placement; the sizes of
 the hold and setup costs of each ECO change were judged on the flow's wires only, except E1 and E4, which
 sign-off's parasitics, electrical and slack groups judged.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``b257845`` with an empty HOME and the lock
+beside it took 60 min 25 s (3,625 s) for both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS nse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS nse_netlist_release: build/synth/nse.v equals release 1.4's netlist byte for byte (232891 lines)
+   FAIL  electrical   17 of 19 items passed, 461 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_mem_power_0_1.u_macro/A_DIN[53] 0.6029 ns
+           (at most 0.5952) [open: ...]
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL nse2k (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels,
+     faults
+   FAIL clock_tree slow: insertion 2.705 ns (limit 2.70), skew 0.547 ns (limit 0.60)
+   PASS views_check: abstract and 3 timing models of nse2k agree with the layout, checks within 0.005 ns,
+     delays within 0.05 ns
+   PASS views_pins: every pin of build/views_nse2k/nse2k.lef lies where doc/nse2k_pins.rst gives it
+   PASS views_names: 18 views differ from the signed-off files only in the name nse2k for nse
+   PASS views_clash: nse and nse2k share only the kit's cells and identical modules (198 GDS cells, 3 modules)
+   signoff: FAILED
+
+``nse``'s final DEF equals release 1.4's (sha256 652c897e...) and ``nse2k``'s equals the layout with the reset
+trees judged above (sha256 471cc4b2...). Every other own check of both levels passed.

@@ -648,6 +648,16 @@ record gives it:
      - 0.031
      - passed
      -
+   * - nse2k_closure, release run of b257845, nse, SIGNOFF PASS
+     - 0.179
+     - 0.110
+     - passed
+     - 4,097,858
+   * - nse2k_closure, release run of b257845, nse2k, SIGNOFF FAIL (open slew row under the release bars)
+     - 0.008
+     - 0.034, shift mode
+     - 1 slew pin over
+     - 6,568,338
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
 power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
