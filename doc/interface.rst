@@ -73,14 +73,16 @@ After an acceptance, ``feq_ready`` is low for the rest of the slot, so two accep
 S = ceil(36 / LANES) cycles apart (12 cycles at the built LANES = 3). ``feq_ready`` is also held low:
 
 * from a core reset until the memory clear has written its last word (about 515 cycles);
-* for one cycle when the memory control takes a cycle of the tone table for a test access;
+* for up to two cycles when the memory control takes a cycle of the tone table for a test access, and the
+  access uses the first;
 * while the covariance snapshot is busy or the export FIFO holds a word, if the last accepted vector was
   the fifteenth tone (tone mod 16 = 14) of a group sum that is open and complete so far. The group's last
   tone is then accepted only when its export can start at once, so the export latency is fixed.
 
-A vector presented while ``feq_ready`` is low waits. ``feq_valid`` may fall again without a transfer.
-Tones arrive in ascending order within a symbol. The rules for group sums, order errors and dropped groups
-are in the specification's section "Group sums".
+A vector presented while ``feq_ready`` is low waits. ``feq_valid`` may fall again without a transfer. The
+vector (``feq_data``, ``feq_tone`` and ``feq_flags``) may change while ``feq_ready`` is low. The block takes
+the one presented at the accepting edge. Tones arrive in ascending order within a symbol. The rules for group
+sums, order errors and dropped groups are in the specification's section "Group sums".
 
 Covariance export
 -----------------
@@ -170,9 +172,10 @@ order, line l's at edge R + floor(l / 2) + 5 at the earliest. A proposal that en
 at edge 18 and can be taken at edge 19, and a vector whose eight lines all propose enters them at edges 18 to
 25.
 
-A proposal that meets a full FIFO (16 entries) is dropped and counted in SWAP_DROPS. The first pair of an
-``eval`` vector without ``hold`` also drops the previous vector's proposals that are still waiting to enter
-the FIFO, and counts them. That needs a slot shorter than 8 cycles, so it happens at LANES = 6 only. Proposals
+A proposal that meets a full FIFO (16 entries) is dropped and counted in SWAP_DROPS, even if the head entry
+is taken at the same edge. The first pair of an ``eval`` vector without ``hold`` also drops the previous
+vector's proposals that are still waiting to enter the FIFO, and counts them, but a proposal that enters the
+FIFO at that edge is kept. That needs a slot shorter than 8 cycles, so it happens at LANES = 6 only. Proposals
 that do leave the FIFO are in order, so the proposals seen at the port are the model's list with the counted
 drops taken out.
 
@@ -219,10 +222,13 @@ APB port
      - out
      - Error, valid with ``apb_pready``.
 
-Every transfer is carried across to the core clock, so it has wait states: 6 to 8 cycles of ``pclk`` for
-a register, more for a memory command that waits for its macro. A transfer ends with ``apb_pslverr`` high and has no effect when its address is not in the map,
-when a MEM_COMMAND names a memory select above 8, or when the core is in reset as seen by the APB side. Reads
-of an error return zero.
+Every transfer is carried across to the core clock, so it has wait states. Counted in cycles of ``pclk`` from
+the setup phase to the cycle in which ``apb_pready`` is high (2 for a transfer without wait states), a register
+transfer takes 8 or 9 cycles (160 to 180 ns). A memory read or write that finds its macro free takes 9 or 10,
+and one that waits for its macro takes more, for example 10 or 11 for a tone-table access while the FEQ is
+idle. A transfer ends with ``apb_pslverr`` high and has no effect when its address is not in the map, when a
+MEM_COMMAND names a memory select above 8, or when the core is in reset as seen by the APB side. Reads of an
+error return zero.
 
 Registers
 ~~~~~~~~~
@@ -250,7 +256,7 @@ leaves them as they are.
      - RW
      - 0
      - Bits 3 to 0: k_pow, the power forgetting exponent. A value above 8 is stored as 8. Bits 6 to 4:
-       k_cov, the covariance forgetting exponent, 0 to 7. Other bits read zero.
+       k_cov, the covariance forgetting exponent, 0 to 7.
    * - 0x008
      - STATUS
      - RO, W1C
@@ -273,9 +279,8 @@ leaves them as they are.
      - SWAP_ENABLE
      - RW
      - 0x0000_00FF
-     - Bit l enables the bit-swap proposals of line l. Bits 31 to 8 read zero and ignore writes. The reset
-       value keeps the behaviour of release 1.1. Added in release 1.2 by an ECO of release 1.1, before
-       which 0x014 ended with ``apb_pslverr``.
+     - Bit l enables the bit-swap proposals of line l. The reset value keeps the behaviour of release 1.1.
+       Added in release 1.2 by an ECO of release 1.1, before which 0x014 ended with ``apb_pslverr``.
    * - 0x040 + 4b, b = 1 to 15
      - THRESHOLD_b
      - RW
@@ -310,7 +315,8 @@ leaves them as they are.
        writes MEM_DATA to all 512 words of the selected memory. 0 does nothing. The transfer ends when the
        access is done.
 
-Every other address in the 4 KB window ends with ``apb_pslverr``, with the 0x040 slot (b = 0) among them.
+Bits that a row does not name read zero and ignore writes. Every other address in the 4 KB window ends with
+``apb_pslverr``, with the 0x040 slot (b = 0) among them.
 Writes to the read-only registers ID and STATUS bit 1 are ignored without an error. A MEM_COMMAND of 0 does
 nothing and gives no error, whatever MEM_SELECT holds.
 
@@ -373,9 +379,10 @@ leaves free on that macro, and the results below follow.
      - The access waits until the clear has ended, then runs. A test write made right after a reset is never
        erased by the clear.
    * - Test access to the tone table while vectors arrive
-     - The memory control holds ``feq_ready`` low for one cycle and uses that cycle. A fill holds it low until
-       its last word is written. A vector accepted after the command's transfer ended sees the new word. One
-       accepted before the transfer began sees the old word. In between, either.
+     - The memory control holds ``feq_ready`` low for up to two cycles and uses the first. When a slot already
+       holds it low, the access takes one of those cycles and adds none. A fill holds it low until one cycle
+       after its last word is written. A vector accepted after the command's transfer ended sees the new
+       word. One accepted before the transfer began sees the old word. In between, either.
    * - Test write or read of a power word that a read-modify-write is updating
      - The test access lands before the update's read or after its write-back, never in between. An access
        that finds its word in flight, from the update's read to its write-back, waits for the write-back. A
@@ -386,8 +393,9 @@ leaves free on that macro, and the results below follow.
      - The datapath holds the macro only at its read and write edges, so the access lands in a free cycle
        between them, also under a steady stream at six lanes. It does not change the update in flight.
    * - Test access to a covariance memory while a group is being averaged
-     - The access waits until the averager has written back the last entry of the group, then runs. A test
-       write therefore comes after the group's update.
+     - The access waits from edge 3 after the acceptance of the group's last tone until entry 27 is written
+       back, then runs. A test write therefore comes after the group's update. An access that lands earlier
+       comes before the group's update.
    * - Two APB transfers
      - APB is one transfer at a time. The next transfer starts only when the core has finished the last one.
    * - APB transfer during a short core reset
@@ -396,8 +404,14 @@ leaves free on that macro, and the results below follow.
        ``apb_pslverr`` had no effect. One that ends normally was performed either before the reset, which then
        cleared it, or after the reset, where it stays.
    * - Register write while vectors arrive
-     - A new k_pow, k_cov or threshold takes effect from some vector between the transfer's start and its end.
-       Change them between symbols when an exact boundary matters.
+     - Counting edges from a vector's acceptance, the vector takes k_pow at edge R - 1 (12 at three lanes) and
+       lines 2m and 2m + 1 take their thresholds at their judge edge R + m + 4. A complete group takes k_cov at
+       edge 2 after the acceptance of its last tone. A use before the write's transfer begins sees the old
+       value, a use after the transfer ends sees the new one, and a use during the transfer may see either.
+       Vectors accepted before the transfer began can therefore take a new k_pow or threshold. A change at an
+       exact symbol boundary needs the transfer to begin after the symbol's last vector has been judged (edge
+       R + 7 after its acceptance, 20 at three lanes) and to end before the next symbol's first vector is
+       accepted.
 
 Resets
 ------
@@ -507,7 +521,7 @@ Four registers change. Every other register, address and rule of section "Regist
      - 0
      - Bits 9 to 0: word address. For the tone table and a power pair, bit 9 selects the bank (tone bit 10)
        and bits 8 to 0 the word (tone bits 9 to 1). For a covariance memory bit 9 is ignored. The register
-       keeps bit 9 as written whatever the select. Bits 31 to 10 read zero.
+       keeps bit 9 as written whatever the select.
    * - 0x090
      - MEM_COMMAND
      - WO, reads 0
@@ -547,7 +561,7 @@ When requests meet in nse2k
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outcomes of section "When requests meet" hold, with a word named by its memory, bank and address. The cases
-below add what the banks and the seven covariance memories bring.
+below add what the banks and the seven covariance memories bring, and the edge at which a vector takes k_pow.
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +569,9 @@ below add what the banks and the seven covariance memories bring.
    * - Requests that meet
      - Outcome
    * - Test access to either bank of the tone table while vectors arrive
-     - The memory control holds ``feq_ready`` low for one cycle and uses that cycle, whichever bank the access
-       names. A fill holds it low until the last of its 1,024 words is written. The rule of ``nse`` for
-       vectors accepted before, during and after the transfer holds.
+     - The memory control holds ``feq_ready`` low for up to two cycles and uses the first, whichever bank the
+       access names. A fill holds it low until one cycle after the last of its 1,024 words is written. The
+       rule of ``nse`` for vectors accepted before, during and after the transfer holds.
    * - Test write or read of a power word that a read-modify-write is updating
      - As in ``nse``. The access waits for the write-back, so a test write comes last and a test read
        returns the updated word. The word at the same address in the other bank is another word, and an
@@ -565,12 +579,13 @@ below add what the banks and the seven covariance memories bring.
    * - Test access to the other bank of a power pair while a vector updates one bank
      - The access lands in a free cycle of its own macro and does not change the update in flight.
    * - Test access to any of the seven covariance memories while a group is averaged
-     - The access waits until the averager has written back the group's last entry, then runs, so a test
-       write comes after the group's update.
+     - As in ``nse``, whichever memory the access names.
    * - Fill of the tone table or a power pair
      - The order in which a fill writes its words, and whether it writes both banks in the same cycle, is
        free. Each word holds MEM_DATA when the transfer ends, unless a vector updated a power word after the
        fill had written it, in which case the word holds that update of MEM_DATA.
+   * - Register write while vectors arrive
+     - As in ``nse``, except that a vector takes k_pow at edge R - 3 (10 at three lanes).
    * - MEM_COMMAND with MEM_SELECT 12 to 15
      - The transfer ends with ``apb_pslverr`` and no memory is accessed. A MEM_COMMAND of 0 still does nothing
        and gives no error.

@@ -233,9 +233,10 @@ monitor masks the pair's pending flags with it at the edge that sets them. Nothi
 it is sliced, its power is updated and written back, and its covariance entries are unchanged. Proposals
 already pending or in the FIFO when a bit is cleared are still sent, since a line can't be pending from an
 earlier pair at the edge that judges it. A disabled line takes no FIFO place and is never counted as a drop.
-A register write over APB lasts 6 to 8 cycles of ``pclk`` (120 to 160 ns), longer than the 12-cycle slot
-(104 ns) at three lanes, so a vector is accepted during every write and is judged 17 to 20 edges later,
-after the transfer has ended. The interface document gives the rule that software relies on.
+A register write over APB lasts 160 to 180 ns (the interface, section "APB port"), longer than the 12-cycle
+slot (96 ns) at three lanes, so a vector is accepted during every write. Its pairs are judged 17 to 20 edges
+later, in the transfer's last cycles or after it has ended. The interface document gives the rule that
+software relies on.
 
 A line with b = 0 is unloaded. Its error is forced to 0, so an average would decay to zero whatever the real
 noise, and an add proposal would rest on noise that was never measured. Such a line is therefore neither
@@ -401,17 +402,18 @@ Each power memory is read once and written once a slot, at edges R + m and R + m
 with only the half of the accepted tone written. After each core reset the memory control writes zero to every
 word of all nine memories in 512 cycles, with ``feq_ready`` low. Test access goes through an indirect window
 (select, address, 64-bit data, command), because the APB window spans 4 KB. It takes a cycle that the datapath
-leaves free on that macro. For the tone table it holds ``feq_ready`` low for one cycle. Every test access
-waits for the memory clear to end.
+leaves free on that macro. For the tone table it holds ``feq_ready`` low for up to two cycles and uses the
+first, because its request to the input stage is a register that still holds ``feq_ready`` low in the cycle
+after the access. Every test access waits for the memory clear to end.
 
 A power memory is busy for the datapath only at its read and write edges, so under a steady stream at six
 lanes four edges of every six are still free for test access. A test access to the word whose
 read-modify-write is in flight, from the update's read to its write-back, waits until the write-back has
 landed. A test write to that word therefore comes last, and a test read returns the updated word. Test
 accesses to other words of the same memory may land between the two edges. A test read never takes the
-datapath's read edge, so the word that stage 1 takes from the read register is always the datapath's. On a
-covariance memory a test access waits for any read-modify-write in flight on its macro to be written back,
-so there too a test write is never lost and comes last.
+datapath's read edge, so the word that stage 1 takes from the read register is always the datapath's. On the
+covariance memories a test access waits while the averager works on a group, until the group's last entry
+is written back, so there too a test write is never lost and comes last.
 
 The SRAM's clock-to-output is about 6.6 ns at the slow corner. Every read word therefore goes straight into a
 register placed within 100 um of the macro pins, with no logic in between. Input hold at the macros is 0.85 to
@@ -1117,17 +1119,20 @@ Schedules of nse2k
 Tone table. At edge 0 the bank named by ``feq_tone[10]`` at the port reads word ``feq_tone[9:1]``, gated by
 the handshake, and the other bank stays idle. Edge 1 registers the word beside that bank, and edge 2 selects
 the bank and the half ahead of the slicers. A test access takes the tone table as in ``nse``, by holding
-``feq_ready`` low for one cycle whichever bank it names, so it never meets the port's read.
+``feq_ready`` low for up to two cycles and using the first, whichever bank it names, so it never meets the
+port's read.
 
-Power update. The steps of section "Power update" stand, with R = 13 at three lanes, and lines 2m and 2m + 1
-are judged at edge R + m + 4 (17 to 20). Pair m reads at edge R + m and writes at R + m + 5, both in the bank
-of the vector's tone, and the write goes to the macro and word that were read. The window of six edges is
-shorter than the 12-cycle slot, so a vector's write-back lands before the next vector reads the same pair, in
-either bank, and a repeated tone needs no forwarding. The change of bank between tones 1,023 and 1,024 makes
-two successive vectors use different macros of each pair, which never meet. If the layout puts a register
-stage on a pair's route to the shared datapath, the pair reads one edge earlier and writes one edge later, so
-its stage 1 and its judge edge stay where they are, and its window of eight edges is still shorter than the
-slot. The assertions of section "Power update" hold for each of the eight macros.
+Power update. The steps of section "Power update" stand, with R = 13 at three lanes, except that the side
+information, k_pow with it, loads at edge R - 3 (10) instead of R - 1. Lines 2m and 2m + 1 are judged at edge
+R + m + 4 (17 to 20). Pair m reads at edge R + m and writes at R + m + 5, both in the bank of the vector's
+tone, and the write goes to the macro and word that were read. The window of six edges is shorter than the
+12-cycle slot, so a vector's write-back lands before the next vector reads the same pair, in either bank, and
+a repeated tone needs no forwarding. The change of bank between tones 1,023 and 1,024 makes two successive
+vectors use different macros of each pair, which never meet. If the layout puts a register stage on a pair's
+route to the shared datapath, the pair reads one edge earlier and writes one edge later, so its stage 1 and
+its judge edge stay where they are, and its window of eight edges is still shorter than the slot. The side
+information loads early so that such a pair finds its tone when it sends its read ahead. The assertions of
+section "Power update" hold for each of the eight macros.
 
 Covariance averager. Entry n of a finished group is read at edge 5 + n from memory n mod 7, registered at
 6 + n, and enters the export FIFO at 7 + n, and the average is written back at 8 + n. At edge 5 + n the
