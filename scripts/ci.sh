@@ -20,6 +20,8 @@ steps=(
   "crossing offsets fail a bad seed list:test-crossing-offsets"
   "cell classes refuse bad layouts:test-cell-classes"
   "nse2k bench, coverage and mutants:LEVEL=nse2k ci-function"
+  "nse2k's netlist equals release 1.5's:nse2k-netlist-release"
+  "nse2k netlist comparison fails a changed gate:test-nse2k-netlist-release"
   "nse2k judge edges at export latency 9:LEVEL=nse2k bench-latency-nine"
   "nse2k synthesis to placement:LEVEL=nse2k place"
   "nse2k floorplan conformance:LEVEL=nse2k floorplan-check"
