@@ -28,7 +28,8 @@ Findings on the plan
      - With ``feq_valid`` low, ``feq_ready`` stayed high and reserved every tone-table cycle, so a test write
        or fill never completed and the APB bus hung.
      - high
-     - The memory control takes a tone-table cycle by holding ``feq_ready`` low for one cycle.
+     - The memory control takes a tone-table cycle by holding ``feq_ready`` low for up to two cycles, and the
+       access uses the first.
      - ``test=tonetable,seed=3``
    * - R3
      - A 16-bit integer power with round((s - x) 2^-k) stops moving while \|s - x\| < 2^(k-1): from zero with
@@ -206,7 +207,9 @@ cases worked through at three to six lanes.
        of a power memory never completed.
      - high
      - The idle flag is cleared only at the read and write edges (R + m and R + m + 5). A test access to the
-       word in flight waits for its write-back, so a test write still comes last.
+       word in flight waits for its write-back, so a test write still comes last. At six lanes such an access
+       holds ``feq_ready`` low until it is granted, since the next vector would read the word at the edge
+       after the write-back.
      - ``test=collisions,seed=7`` at three lanes, ``make lanes-six`` at six
    * - R12
      - The plan said proposals arrive one or two cycles earlier than in release 1.0. Lines 6 and 7 are judged

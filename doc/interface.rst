@@ -75,6 +75,8 @@ S = ceil(36 / LANES) cycles apart (12 cycles at the built LANES = 3). ``feq_read
 * from a core reset until the memory clear has written its last word (about 515 cycles);
 * for up to two cycles when the memory control takes a cycle of the tone table for a test access, and the
   access uses the first;
+* at six lanes, while a test access to a power word waits for the word's write-back, from the second cycle
+  after the access first finds the word in flight until the cycle after the access takes its cycle;
 * while the covariance snapshot is busy or the export FIFO holds a word, if the last accepted vector was
   the fifteenth tone (tone mod 16 = 14) of a group sum that is open and complete so far. The group's last
   tone is then accepted only when its export can start at once, so the export latency is fixed.
@@ -388,7 +390,10 @@ leaves free on that macro, and the results below follow.
        that finds its word in flight, from the update's read to its write-back, waits for the write-back. A
        test write then comes last, and a test read returns the updated word. A test write that lands before
        the read gives the word that the update starts from, and a test read there returns the word before
-       the update.
+       the update. At six lanes the next vector reads the word at the edge after the write-back, so the
+       access holds ``feq_ready`` low while it waits (section "FEQ input"). The vectors already accepted
+       finish, and the access takes its cycle at most R + m + 7 cycles (15 to 18) after it first finds the
+       word in flight. A fill does the same at each word that it finds in flight.
    * - Test access to another word of a power memory while vectors arrive
      - The datapath holds the macro only at its read and write edges, so the access lands in a free cycle
        between them, also under a steady stream at six lanes. It does not change the update in flight.

@@ -409,7 +409,13 @@ after the access. Every test access waits for the memory clear to end.
 A power memory is busy for the datapath only at its read and write edges, so under a steady stream at six
 lanes four edges of every six are still free for test access. A test access to the word whose
 read-modify-write is in flight, from the update's read to its write-back, waits until the write-back has
-landed. A test write to that word therefore comes last, and a test read returns the updated word. Test
+landed. A test write to that word therefore comes last, and a test read returns the updated word. At six
+lanes the window fills the slot, and a steady stream of one tone reads the word again at the edge after each
+write-back, so the word would never be free. The memory control therefore raises a request when an access
+finds its word in flight, and the input stage then holds ``feq_ready`` low until the access has been
+granted. The vectors already accepted finish, the cycle after the last write-back is free, and the access
+is granted at most R + m + 7 edges after it first found the word in flight. The request is built only for a
+memory whose window is as long as the slot, so at three to five lanes the block has no such logic. Test
 accesses to other words of the same memory may land between the two edges. A test read never takes the
 datapath's read edge, so the word that stage 1 takes from the read register is always the datapath's. On the
 covariance memories a test access waits while the averager works on a group, until the group's last entry
@@ -1130,7 +1136,9 @@ tone, and the write goes to the macro and word that were read. The window of six
 a repeated tone needs no forwarding. The change of bank between tones 1,023 and 1,024 makes two successive
 vectors use different macros of each pair, which never meet. If the layout puts a register stage on a pair's
 route to the shared datapath, the pair reads one edge earlier and writes one edge later, so its stage 1 and
-its judge edge stay where they are, and its window of eight edges is still shorter than the slot. The side
+its judge edge stay where they are, and its window of eight edges is still shorter than the slot. At five
+lanes that window is as long as the slot, and the memory control requests cycles for that pair as it does
+for every pair at six lanes (section "Memories"). The side
 information loads early so that such a pair finds its tone when it sends its read ahead. The assertions of
 section "Power update" hold for each of the eight macros.
 
