@@ -22,6 +22,14 @@ module lanes_six_tb;
   localparam int  COMMAND_LIMIT = 14;
   localparam int  TRANSFER_LIMIT = 400;
 
+  // streams of one power word; R at six lanes, and a memory command's usual pclk cycles
+  localparam int  READ_EDGE = 8;
+  localparam int  COMMAND_CYCLES = 10;
+  localparam int  WORD_READ_VECTORS = 80;
+  localparam int  WORD_FILL_VECTORS = 200;
+  localparam int  WORD_ACCESS_AFTER = 16;
+  localparam int  WORD_TRANSFER_LIMIT = 2000;
+
   // The test accesses keep half a symbol away from the stream's tone, so no
   // update of their word is in flight and the model's order is exact.
   localparam int  ACCESS_DISTANCE = TONES / 2;
@@ -99,7 +107,6 @@ module lanes_six_tb;
   int        errors = 0;
   longint    cycle = 0;
   bit        starved = 0;
-  bit        stream_start = 0;
   bit        stream_done = 0;
 
   function automatic void fail(string message);
@@ -147,6 +154,27 @@ module lanes_six_tb;
   int     interval_min = 1 << 30;
   int     interval_max = 0;
   longint stream_intervals = 0;
+  longint held_intervals = 0;
+
+  // An access to the streamed word may hold feq_ready low while it waits for the
+  // word's write-back. Only a slot that would have ended after the access's setup
+  // phase, and is accepted before the transfer ends, may be longer than 6 cycles.
+  bit     word_access_armed = 0;
+  longint word_access_start = -1;
+  int     word_access_held = 0;
+
+  // each update of the streamed word, with the word of its memory after it
+  typedef struct {
+    longint      cycle;
+    int          tone;
+    int          power[LINES];
+    logic [63:0] word;
+  } update_t;
+
+  bit          recording = 0;
+  int          word_memory = 0;
+  int          word_address = 0;
+  update_t     updates[$];
 
   always @(posedge clk) begin
     if (rst_n && feq_valid && feq_ready) accept_vector();
@@ -155,20 +183,35 @@ module lanes_six_tb;
   function automatic void accept_vector();
     bit group_done;
     int interval;
+    update_t update;
 
     if (streaming && last_accept_cycle >= 0) begin
       interval = int'(cycle - last_accept_cycle);
       if (interval < interval_min) interval_min = interval;
       if (interval > interval_max) interval_max = interval;
-      if (interval != SLOT_CYCLES)
+      if (interval > SLOT_CYCLES && word_access_armed && word_access_start >= 0 &&
+          last_accept_cycle + SLOT_CYCLES >= word_access_start) begin
+        word_access_held += interval - SLOT_CYCLES;
+        held_intervals++;
+      end else if (interval != SLOT_CYCLES) begin
         fail($sformatf("vector accepted %0d cycles after the last one under a steady stream, slot %0d", interval,
                        SLOT_CYCLES));
+      end
       stream_intervals++;
     end
     model.accept(feq_tone, feq_data, feq_flags, cycle, group_done);
     accepted++;
     last_accept_cycle = cycle;
     last_tone = int'(feq_tone);
+
+    if (recording) begin
+      update.cycle = cycle;
+      update.tone = int'(feq_tone);
+      for (int l = 0; l < LINES; l++)
+        update.power[l] = model.error_re[l] * model.error_re[l] + model.error_im[l] * model.error_im[l];
+      update.word = model.memory[SELECT_POWER + word_memory][word_address];
+      updates.push_back(update);
+    end
   endfunction
 
   // export words against the model
@@ -237,6 +280,8 @@ module lanes_six_tb;
   endfunction
 
   // APB transfer; cycles counts pclk edges from the setup phase to the end
+  int transfer_limit = TRANSFER_LIMIT;
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output int cycles, output longint clk_cycles);
     longint start;
@@ -249,6 +294,7 @@ module lanes_six_tb;
     @(posedge pclk);
     #(SKEW_NS);
     start = cycle;
+    if (word_access_armed) word_access_start = start;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -258,7 +304,7 @@ module lanes_six_tb;
       @(posedge pclk);
       cycles++;
       if (apb_penable && apb_pready) break;
-      if (cycles == TRANSFER_LIMIT) begin
+      if (cycles == transfer_limit) begin
         starved = 1;
         fail($sformatf("%s of %h (MEM_SELECT %0d, MEM_ADDRESS %0d) still open after %0d pclk cycles",
                        write ? "write" : "read", address, model.mem_select, model.mem_address, cycles));
@@ -430,12 +476,13 @@ module lanes_six_tb;
   endfunction
 
   // feq_valid stays high from the first vector to the last
-  initial begin
+  task automatic drive_stream();
     longint count;
 
-    wait (stream_start);
     @(posedge clk);
     #(SKEW_NS);
+    last_accept_cycle = -1;
+    stream_done = 0;
     streaming = 1;
     foreach (stream[i]) begin
       feq_valid = 1;
@@ -451,7 +498,7 @@ module lanes_six_tb;
     feq_valid = 0;
     streaming = 0;
     stream_done = 1;
-  end
+  endtask
 
   // test writes and reads of the power memories while the stream runs
   int accesses = 0;
@@ -477,20 +524,213 @@ module lanes_six_tb;
     end
   endtask
 
+  // An access to the streamed word waits at most R + m + 7 cycles of clk for the
+  // word's write-back, with feq_ready low, so the stream loses at most that and a
+  // slot. Its transfer takes a memory command's 10 pclk cycles, the wait, and one
+  // more for the crossing. A fill also writes one word in each edge that the stream
+  // leaves its macro, four of six.
+  function automatic int word_wait_cycles(int memory);
+    return READ_EDGE + memory + 7;
+  endfunction
+
+  function automatic int word_command_limit(int memory, int command);
+    int busy;
+
+    busy = word_wait_cycles(memory);
+    if (command == COMMAND_FILL) busy += WORDS * SLOT_CYCLES / (SLOT_CYCLES - 2);
+    return COMMAND_CYCLES + int'($ceil(busy * CLK_NS / PCLK_NS)) + 1;
+  endfunction
+
+  // updates of the stream whose read of the memory came before a cycle
+  function automatic int updates_read_before(int memory, longint limit_cycle);
+    int count;
+
+    count = 0;
+    foreach (updates[i])
+      if (updates[i].cycle + READ_EDGE + memory < limit_cycle) count++;
+    return count;
+  endfunction
+
+  function automatic logic [63:0] word_after(logic [63:0] old_word, int count);
+    return (count == 0) ? old_word : updates[count - 1].word;
+  endfunction
+
+  // Every line is loaded and no vector is on hold, so each vector updates both
+  // lines of the memory in its tone's half.
+  function automatic logic [63:0] word_replayed(logic [63:0] word, int memory, int count);
+    int half;
+
+    for (int i = updates.size() - count; i < updates.size(); i++) begin
+      half = updates[i].tone % 2;
+      for (int side = 0; side < 2; side++)
+        word[32 * half + 16 * side +: 16] =
+          power_update(word[32 * half + 16 * side +: 16], updates[i].power[2 * memory + side], model.k_pow);
+    end
+    return word;
+  endfunction
+
+  // test read or fill of a power word that a steady stream keeps updating
+  int word_cases = 0;
+
+  task automatic word_case(int memory, int command, bit alternate);
+    string       name;
+    string       tones;
+    int          tone;
+    int          address;
+    int          vectors;
+    int          limit;
+    int          held_limit;
+    int          command_cycles;
+    longint      command_clk;
+    int          cycles;
+    longint      clk_cycles;
+    longint      start;
+    longint      finish;
+    int          low_count;
+    int          high_count;
+    int          matched;
+    int          words_read;
+    logic [63:0] fill_word;
+    logic [63:0] old_word;
+    logic [63:0] word;
+    logic [31:0] unused;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    tone = alternate ? 2 * rng.range(0, WORDS - 1) : rng.range(0, 2 * WORDS - 1);
+    address = tone / 2;
+    vectors = (command == COMMAND_FILL) ? WORD_FILL_VECTORS : WORD_READ_VECTORS;
+    limit = word_command_limit(memory, command);
+    held_limit = word_wait_cycles(memory) + SLOT_CYCLES;
+    name = $sformatf("%s of power memory %0d word %0d", (command == COMMAND_FILL) ? "fill" : "read", memory, address);
+    tones = alternate ? $sformatf("tones %0d and %0d", tone, tone + 1) : $sformatf("tone %0d", tone);
+
+    // window set before the stream
+    mem_setup(SELECT_POWER + memory, address);
+    fill_word = 0;
+    if (command == COMMAND_FILL) begin
+      for (int field = 0; field < 4; field++) fill_word[16 * field +: 16] = 16'(rng.range(0, 16'h4FFF));
+      reg_write(ADDRESS_MEM_DATA_LOW, fill_word[31:0]);
+      reg_write(ADDRESS_MEM_DATA_HIGH, fill_word[63:32]);
+    end
+
+    // tone t with first on every vector, or tones 2k and 2k + 1 with first on 2k
+    stream.delete();
+    for (int i = 0; i < vectors; i++) push_vector(tone + (alternate ? i % 2 : 0), !alternate || i % 2 == 0, 0, 0);
+    word_memory = memory;
+    word_address = address;
+    old_word = model.memory[SELECT_POWER + memory][address];
+    updates.delete();
+    recording = 1;
+    fork
+      drive_stream();
+    join_none
+    wait (streaming);
+    wait (updates.size() >= WORD_ACCESS_AFTER);
+    repeat (rng.range(0, SLOT_CYCLES - 1)) @(posedge clk);
+
+    // the access, which must end while the stream runs
+    word_access_held = 0;
+    word_access_start = -1;
+    word_access_armed = 1;
+    apb(1, ADDRESS_MEM_COMMAND, command, unused, command_cycles, command_clk);
+    word_access_armed = 0;
+    if (starved) return;
+    start = word_access_start;
+    finish = start + command_clk;
+    if (command_cycles > limit)
+      fail($sformatf("%s took %0d pclk cycles (%0d clk cycles), limit %0d", name, command_cycles, command_clk, limit));
+    if (!streaming)
+      fail($sformatf("%s ended %0d cycles after the stream's last vector", name, finish - last_accept_cycle));
+    if (word_access_held > held_limit)
+      fail($sformatf("%s held the stream for %0d cycles, limit %0d", name, word_access_held, held_limit));
+
+    // A read returns the word after every update that read it before the access
+    // took its cycle, which lies between the setup phase and the end.
+    if (command == COMMAND_READ) begin
+      apb(0, ADDRESS_MEM_DATA_LOW, 0, low, cycles, clk_cycles);
+      apb(0, ADDRESS_MEM_DATA_HIGH, 0, high, cycles, clk_cycles);
+      word = {high, low};
+      model.mem_data_low = low;
+      model.mem_data_high = high;
+      low_count = updates_read_before(memory, start);
+      high_count = updates_read_before(memory, finish);
+      matched = -1;
+      for (int count = low_count; count <= high_count && matched < 0; count++)
+        if (word_after(old_word, count) == word) matched = count;
+      if (matched < 0)
+        fail($sformatf("%s returned %h, the word after none of updates %0d to %0d of the stream (%h to %h)", name,
+                       word, low_count, high_count, word_after(old_word, low_count), word_after(old_word, high_count)));
+    end else begin
+      void'(model.write_register(ADDRESS_MEM_COMMAND, COMMAND_FILL));
+    end
+
+    // drain
+    wait (stream_done);
+    repeat (48) @(posedge clk);
+    recording = 0;
+
+    // After a fill the word holds MEM_DATA with the updates that read it after the
+    // fill wrote it, which is at least those read after the end and at most those
+    // read after the setup phase. Every other word holds MEM_DATA.
+    words_read = 0;
+    if (command == COMMAND_FILL) begin
+      low_count = updates.size() - updates_read_before(memory, finish);
+      high_count = updates.size() - updates_read_before(memory, start);
+      mem_read(SELECT_POWER + memory, address, word);
+      if (starved) return;
+      matched = -1;
+      for (int count = low_count; count <= high_count && matched < 0; count++)
+        if (word_replayed(fill_word, memory, count) == word) matched = count;
+      if (matched < 0)
+        fail($sformatf("%s left %h, neither MEM_DATA %h nor it after the last %0d to %0d updates (%h to %h)", name,
+                       word, fill_word, low_count, high_count, word_replayed(fill_word, memory, low_count),
+                       word_replayed(fill_word, memory, high_count)));
+      model.memory[SELECT_POWER + memory][address] = word;
+      {model.mem_data_high, model.mem_data_low} = word;
+      for (int a = 0; a < WORDS; a++) begin
+        mem_read(SELECT_POWER + memory, a, word);
+        if (starved) return;
+        report_power_word(memory, a, word, $sformatf("read back after the %s", name));
+        words_read++;
+      end
+    end
+
+    // the streamed word of every memory against the model
+    for (int m = 0; m < 4; m++) begin
+      mem_read(SELECT_POWER + m, address, word);
+      if (starved) return;
+      report_power_word(m, address, word, $sformatf("streamed word after the %s", name));
+    end
+
+    if (command == COMMAND_FILL)
+      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word is MEM_DATA after the last %0d updates of %0d (%0d to %0d possible), %0d words read back",
+               name, tones, command_cycles, command_clk, limit, word_access_held, matched, vectors, low_count,
+               high_count, words_read);
+    else
+      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word after update %0d of %0d (%0d to %0d possible)",
+               name, tones, command_cycles, command_clk, limit, word_access_held, matched, vectors, low_count,
+               high_count);
+    word_cases++;
+  endtask
+
   // end of run
   task automatic finish_run();
-    $display("lanes_six: %0d vectors accepted in %0d cycles, %0d intervals under the stream from %0d to %0d cycles",
-             accepted, cycle, stream_intervals, interval_min, interval_max);
+    $display("lanes_six: %0d vectors accepted in %0d cycles, %0d intervals under the streams from %0d to %0d cycles, %0d held by an access to the streamed word",
+             accepted, cycle, stream_intervals, interval_min, interval_max, held_intervals);
     $display("lanes_six: longest register write %0d pclk cycles", register_worst);
     for (int m = 0; m < 4; m++)
       $display("lanes_six: power memory %0d: %0d test writes and %0d test reads under the stream, longest command %0d pclk cycles (%0d clk cycles)",
                m, command_count[1 + m][0], command_count[1 + m][1], command_worst[1 + m], command_worst_clk[1 + m]);
     $display("lanes_six: %0d export words, %0d wrong, latency %0d cycles; %0d proposals made, %0d taken, %0d dropped",
              words_exported, words_wrong, latency_worst, model.proposals_made, proposals_taken, proposals_dropped);
+    if (errors == 0 && word_cases < 6) fail($sformatf("only %0d of 6 streams of one word ran", word_cases));
     if (errors == 0) begin
-      $display("PASS lanes_six: LANES %0d, %0d vectors, every test access within %0d pclk cycles, every power word equal to the model",
+      $display("PASS lanes_six: LANES %0d, %0d vectors, every test access within %0d pclk cycles and each access to a streamed word within its limit, every power word equal to the model",
                LANES_EXPECTED, accepted, COMMAND_LIMIT);
+      // some simulators run the process on after $finish
       $finish;
+      return;
     end
     $display("FAIL lanes_six: %0d failures", errors);
     $fatal(1, "lanes_six failed");
@@ -565,7 +805,9 @@ module lanes_six_tb;
 
     // stream with test accesses
     build_stream();
-    stream_start = 1;
+    fork
+      drive_stream();
+    join_none
     wait (streaming);
     access_during_stream();
     if (starved) finish_run();
@@ -599,6 +841,25 @@ module lanes_six_tb;
     if (accesses < 16) fail($sformatf("only %0d test accesses under the stream", accesses));
     if (stream_intervals < SYMBOLS * TONES - 1) fail($sformatf("only %0d intervals under the stream", stream_intervals));
     if (model.proposals_made == 0 || words_exported == 0) fail("no proposal or no export word in the run");
+
+    // A stream of one word and a test read or fill of it, on every line at size 4.
+    // The transfers are timed against their own limits, so the starvation limit
+    // only ends a run that the stream's end would not release.
+    transfer_limit = WORD_TRANSFER_LIMIT;
+    mem_setup(SELECT_TONE, 0);
+    reg_write(ADDRESS_MEM_DATA_LOW, 32'h4444_4444);
+    reg_write(ADDRESS_MEM_DATA_HIGH, 32'h4444_4444);
+    mem_command(SELECT_TONE, COMMAND_FILL);
+    word_case(0, COMMAND_READ, 0);
+    word_case(1, COMMAND_READ, 1);
+    word_case(2, COMMAND_READ, 0);
+    word_case(3, COMMAND_READ, 1);
+    word_case(0, COMMAND_FILL, 1);
+    word_case(3, COMMAND_FILL, 0);
+    if (starved) finish_run();
+    reg_check(ADDRESS_GROUP_DROPS);
+    reg_check(ADDRESS_STATUS);
+    reg_check(ADDRESS_SWAP_DROPS);
     finish_run();
   end
 
