@@ -406,17 +406,29 @@ LANES_SIX_CASES := lanes_six_busy_window lanes_six_next_address
 LANES_SIX_EXPECT_lanes_six_busy_window := ^FAIL cycle [0-9]+: write of 090 .* still open after
 LANES_SIX_EXPECT_lanes_six_next_address := ^FAIL cycle [0-9]+: (test read during|read back after) the stream: tone
 
+# It must also fail on the RTL of LANES_SIX_STARVED, where a stream of one tone holds
+# off a test read or fill of its power word until the stream ends.
+LANES_SIX_STARVED ?= 43ab292
+LANES_SIX_EXPECT_read := ^FAIL cycle [0-9]+: read of power memory 0 word [0-9]+ took [0-9]+ pclk cycles \([0-9]+ clk cycles\), limit 17$$
+LANES_SIX_EXPECT_fill := ^FAIL cycle [0-9]+: fill of power memory 3 word [0-9]+ took [0-9]+ pclk cycles \([0-9]+ clk cycles\), limit 326$$
+
 test-lanes-six: $(KIT_IHP)/kit.mk
 	@for case in $(LANES_SIX_CASES); do \
 	  if $(MAKE) --no-print-directory lanes-six-case LANES_SIX_CASE=$$case > $(LANES_SIX_DIR)/$$case.out 2>&1; then \
 	    cat $(LANES_SIX_DIR)/$$case.out; echo "test-lanes-six: the run passed $$case"; exit 1; \
 	  fi; \
 	done
+	@if $(MAKE) --no-print-directory lanes-six LANES_SIX_COMMIT=$(LANES_SIX_STARVED) > $(LANES_SIX_DIR)/starved.out 2>&1; then \
+	  cat $(LANES_SIX_DIR)/starved.out; echo "test-lanes-six: the run passed the RTL of $(LANES_SIX_STARVED)"; exit 1; \
+	fi
 	@grep -E '^(FAIL|lanes_six: power memory 0)' $(LANES_SIX_DIR)/lanes_six_busy_window.out | head -4
 	@grep -Eq '$(LANES_SIX_EXPECT_lanes_six_busy_window)' $(LANES_SIX_DIR)/lanes_six_busy_window.out
 	@grep -E '^FAIL' $(LANES_SIX_DIR)/lanes_six_next_address.out | head -4
 	@grep -Eq '$(LANES_SIX_EXPECT_lanes_six_next_address)' $(LANES_SIX_DIR)/lanes_six_next_address.out
-	@echo "test-lanes-six: the run failed both edited releases, as it must"
+	@grep -E '^FAIL cycle [0-9]+: (read of power memory 0|fill of power memory 3)' $(LANES_SIX_DIR)/starved.out
+	@grep -Eq '$(LANES_SIX_EXPECT_read)' $(LANES_SIX_DIR)/starved.out
+	@grep -Eq '$(LANES_SIX_EXPECT_fill)' $(LANES_SIX_DIR)/starved.out
+	@echo "test-lanes-six: the run failed both edited releases and the RTL of $(LANES_SIX_STARVED), as it must"
 
 # the edit goes to an unpacked copy of release 1.0, never to rtl/
 lanes-six-case:
