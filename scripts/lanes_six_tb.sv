@@ -575,6 +575,7 @@ module lanes_six_tb;
   task automatic word_case(int memory, int command, bit alternate);
     string       name;
     string       tones;
+    string       match;
     int          tone;
     int          address;
     int          vectors;
@@ -703,13 +704,14 @@ module lanes_six_tb;
       report_power_word(m, address, word, $sformatf("streamed word after the %s", name));
     end
 
+    match = (matched < 0) ? "none" : $sformatf("%0d", matched);
     if (command == COMMAND_FILL)
-      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word is MEM_DATA after the last %0d updates of %0d (%0d to %0d possible), %0d words read back",
-               name, tones, command_cycles, command_clk, limit, word_access_held, matched, vectors, low_count,
+      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word is MEM_DATA after the last %s updates of %0d (%0d to %0d possible), %0d words read back",
+               name, tones, command_cycles, command_clk, limit, word_access_held, match, vectors, low_count,
                high_count, words_read);
     else
-      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word after update %0d of %0d (%0d to %0d possible)",
-               name, tones, command_cycles, command_clk, limit, word_access_held, matched, vectors, low_count,
+      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word after update %s of %0d (%0d to %0d possible)",
+               name, tones, command_cycles, command_clk, limit, word_access_held, match, vectors, low_count,
                high_count);
     word_cases++;
   endtask
