@@ -25,7 +25,7 @@ module lanes_six_tb;
   // streams of one power word; R at six lanes, and a memory command's usual pclk cycles
   localparam int  READ_EDGE = 8;
   localparam int  COMMAND_CYCLES = 10;
-  localparam int  WORD_READ_VECTORS = 80;
+  localparam int  WORD_ACCESS_VECTORS = 80;
   localparam int  WORD_FILL_VECTORS = 200;
   localparam int  WORD_ACCESS_AFTER = 16;
   localparam int  WORD_TRANSFER_LIMIT = 2000;
@@ -569,7 +569,7 @@ module lanes_six_tb;
     return word;
   endfunction
 
-  // test read or fill of a power word that a steady stream keeps updating
+  // test read, write or fill of a power word that a steady stream keeps updating
   int word_cases = 0;
 
   task automatic word_case(int memory, int command, bit alternate);
@@ -591,7 +591,7 @@ module lanes_six_tb;
     int          high_count;
     int          matched;
     int          words_read;
-    logic [63:0] fill_word;
+    logic [63:0] test_word;
     logic [63:0] old_word;
     logic [63:0] word;
     logic [31:0] unused;
@@ -600,19 +600,24 @@ module lanes_six_tb;
 
     tone = alternate ? 2 * rng.range(0, WORDS - 1) : rng.range(0, 2 * WORDS - 1);
     address = tone / 2;
-    vectors = (command == COMMAND_FILL) ? WORD_FILL_VECTORS : WORD_READ_VECTORS;
+    vectors = (command == COMMAND_FILL) ? WORD_FILL_VECTORS : WORD_ACCESS_VECTORS;
     limit = word_command_limit(memory, command);
     held_limit = word_wait_cycles(memory) + SLOT_CYCLES;
-    name = $sformatf("%s of power memory %0d word %0d", (command == COMMAND_FILL) ? "fill" : "read", memory, address);
+    case (command)
+      COMMAND_READ: name = "read";
+      COMMAND_WRITE: name = "write";
+      default: name = "fill";
+    endcase
+    name = $sformatf("%s of power memory %0d word %0d", name, memory, address);
     tones = alternate ? $sformatf("tones %0d and %0d", tone, tone + 1) : $sformatf("tone %0d", tone);
 
     // window set before the stream
     mem_setup(SELECT_POWER + memory, address);
-    fill_word = 0;
-    if (command == COMMAND_FILL) begin
-      for (int field = 0; field < 4; field++) fill_word[16 * field +: 16] = 16'(rng.range(0, 16'h4FFF));
-      reg_write(ADDRESS_MEM_DATA_LOW, fill_word[31:0]);
-      reg_write(ADDRESS_MEM_DATA_HIGH, fill_word[63:32]);
+    test_word = 0;
+    if (command != COMMAND_READ) begin
+      for (int field = 0; field < 4; field++) test_word[16 * field +: 16] = 16'(rng.range(0, 16'h4FFF));
+      reg_write(ADDRESS_MEM_DATA_LOW, test_word[31:0]);
+      reg_write(ADDRESS_MEM_DATA_HIGH, test_word[63:32]);
     end
 
     // tone t with first on every vector, or tones 2k and 2k + 1 with first on 2k
@@ -663,7 +668,7 @@ module lanes_six_tb;
         fail($sformatf("%s returned %h, the word after none of updates %0d to %0d of the stream (%h to %h)", name,
                        word, low_count, high_count, word_after(old_word, low_count), word_after(old_word, high_count)));
     end else begin
-      void'(model.write_register(ADDRESS_MEM_COMMAND, COMMAND_FILL));
+      void'(model.write_register(ADDRESS_MEM_COMMAND, command));
     end
 
     // drain
@@ -671,24 +676,26 @@ module lanes_six_tb;
     repeat (48) @(posedge clk);
     recording = 0;
 
-    // After a fill the word holds MEM_DATA with the updates that read it after the
-    // fill wrote it, which is at least those read after the end and at most those
-    // read after the setup phase. Every other word holds MEM_DATA.
+    // After a write or fill the word holds MEM_DATA with the updates that read it
+    // after the access wrote it, which is at least those read after the end and at
+    // most those read after the setup phase. Every other word of a fill holds MEM_DATA.
     words_read = 0;
-    if (command == COMMAND_FILL) begin
+    if (command != COMMAND_READ) begin
       low_count = updates.size() - updates_read_before(memory, finish);
       high_count = updates.size() - updates_read_before(memory, start);
       mem_read(SELECT_POWER + memory, address, word);
       if (starved) return;
       matched = -1;
       for (int count = low_count; count <= high_count && matched < 0; count++)
-        if (word_replayed(fill_word, memory, count) == word) matched = count;
+        if (word_replayed(test_word, memory, count) == word) matched = count;
       if (matched < 0)
         fail($sformatf("%s left %h, neither MEM_DATA %h nor it after the last %0d to %0d updates (%h to %h)", name,
-                       word, fill_word, low_count, high_count, word_replayed(fill_word, memory, low_count),
-                       word_replayed(fill_word, memory, high_count)));
+                       word, test_word, low_count, high_count, word_replayed(test_word, memory, low_count),
+                       word_replayed(test_word, memory, high_count)));
       model.memory[SELECT_POWER + memory][address] = word;
       {model.mem_data_high, model.mem_data_low} = word;
+    end
+    if (command == COMMAND_FILL) begin
       for (int a = 0; a < WORDS; a++) begin
         mem_read(SELECT_POWER + memory, a, word);
         if (starved) return;
@@ -705,10 +712,10 @@ module lanes_six_tb;
     end
 
     match = (matched < 0) ? "none" : $sformatf("%0d", matched);
-    if (command == COMMAND_FILL)
-      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word is MEM_DATA after the last %s updates of %0d (%0d to %0d possible), %0d words read back",
+    if (command != COMMAND_READ)
+      $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word is MEM_DATA after the last %s updates of %0d (%0d to %0d possible)%s",
                name, tones, command_cycles, command_clk, limit, word_access_held, match, vectors, low_count,
-               high_count, words_read);
+               high_count, (command == COMMAND_FILL) ? $sformatf(", %0d words read back", words_read) : "");
     else
       $display("lanes_six: %s under %s: %0d pclk cycles (%0d clk cycles), limit %0d, stream held %0d cycles, word after update %s of %0d (%0d to %0d possible)",
                name, tones, command_cycles, command_clk, limit, word_access_held, match, vectors, low_count,
@@ -726,7 +733,7 @@ module lanes_six_tb;
                m, command_count[1 + m][0], command_count[1 + m][1], command_worst[1 + m], command_worst_clk[1 + m]);
     $display("lanes_six: %0d export words, %0d wrong, latency %0d cycles; %0d proposals made, %0d taken, %0d dropped",
              words_exported, words_wrong, latency_worst, model.proposals_made, proposals_taken, proposals_dropped);
-    if (errors == 0 && word_cases < 6) fail($sformatf("only %0d of 6 streams of one word ran", word_cases));
+    if (errors == 0 && word_cases < 8) fail($sformatf("only %0d of 8 streams of one word ran", word_cases));
     if (errors == 0) begin
       $display("PASS lanes_six: LANES %0d, %0d vectors, every test access within %0d pclk cycles and each access to a streamed word within its limit, every power word equal to the model",
                LANES_EXPECTED, accepted, COMMAND_LIMIT);
@@ -844,7 +851,7 @@ module lanes_six_tb;
     if (stream_intervals < SYMBOLS * TONES - 1) fail($sformatf("only %0d intervals under the stream", stream_intervals));
     if (model.proposals_made == 0 || words_exported == 0) fail("no proposal or no export word in the run");
 
-    // A stream of one word and a test read or fill of it, on every line at size 4.
+    // A stream of one word and a test read, write or fill of it, on every line at size 4.
     // The transfers are timed against their own limits, so the starvation limit
     // only ends a run that the stream's end would not release.
     transfer_limit = WORD_TRANSFER_LIMIT;
@@ -856,6 +863,8 @@ module lanes_six_tb;
     word_case(1, COMMAND_READ, 1);
     word_case(2, COMMAND_READ, 0);
     word_case(3, COMMAND_READ, 1);
+    word_case(1, COMMAND_WRITE, 0);
+    word_case(2, COMMAND_WRITE, 1);
     word_case(0, COMMAND_FILL, 1);
     word_case(3, COMMAND_FILL, 0);
     if (starved) finish_run();
