@@ -256,6 +256,55 @@ failure from each. One keeps each power memory busy for six edges, from the read
 test write starves. The other writes back to the word of the vector that the input side now holds, and a
 power word differs from the model.
 
+At six lanes a memory's window, from its read to its write-back, fills the slot, so the next vector reads a
+streamed word at the edge after its write-back. The same run therefore goes on to eight streams of one power
+word, after a fill of the tone table with size 4 on every line, so that each vector updates both lines of
+every memory. A stream holds ``feq_valid`` high on tone t with ``first`` on every vector, or on tones 2k and
+2k + 1 in turn with ``first`` on 2k. Sixteen vectors in, the bench makes one access to word t / 2: a test
+read in each of the four power memories and a test write in memories 1 and 2 (80 vectors a stream), and a
+fill of power memories 0 and 3 (200 vectors a stream). MEM_SELECT, MEM_ADDRESS and MEM_DATA are written
+before the stream starts, so that only the MEM_COMMAND transfer and the reads of MEM_DATA meet it. Each case
+checks the following:
+
+* The MEM_COMMAND transfer ends within a memory command's 10 ``pclk`` cycles, plus the wait of at most
+  R + m + 7 ``clk`` cycles for the word's write-back (R = 8), plus one cycle for the crossing. That gives
+  17, 18, 18 and 19 ``pclk`` cycles for a read or write in memory 0 to 3. A fill also writes one word in
+  each of the four edges of six that the stream leaves its macro, 768 ``clk`` cycles, so its limits are 325
+  and 326 cycles for memories 0 and 3. The stream must still be running when the transfer ends.
+* Outside such a transfer every interval is the 6-cycle slot. Inside it the stream may be held, by at most
+  R + m + 7 cycles and a slot in all.
+* A test read returns the word after a whole number of the stream's updates, at least those that read the
+  word before the setup phase and at most those that read it before the transfer ended. The run prints
+  which update it matched.
+* After a test write and the drain, the streamed word holds MEM_DATA updated by the stream's last j
+  vectors. j lies between the number of updates that read the word after the transfer ended and the number
+  that read it after the setup phase. The bench replays these updates from the line powers that the model
+  computed.
+* After a fill the same holds for the streamed word, and all 512 words of the memory are read back. Every
+  other word holds MEM_DATA.
+* After every stream the streamed word of all four memories equals the model.
+
+During these streams a transfer counts as starved only after 2,000 ``pclk`` cycles, so that an access that
+waits for the stream to stop still ends, and its length is printed.
+
+On the RTL of ``43ab292`` each of the eight transfers lasts until its stream stops. ``make test-lanes-six``
+also runs the bench on that RTL (``LANES_SIX_STARVED``) and requires the FAIL lines of the read of power
+memory 0 and of the fill of power memory 3::
+
+    FAIL cycle 72474: read of power memory 0 word 22 took 163 pclk cycles (407 clk cycles), limit 17
+    FAIL cycle 130377: fill of power memory 3 word 155 took 594 pclk cycles (1485 clk cycles), limit 326
+
+We also ran the bench once, with seed 1, on five hand-made faults in copies of the memory control of
+``f99156a``, whose power accesses hold ``feq_ready`` low while they wait. Each fault failed at least one of
+the checks above. With the request for the in-flight word raised for every power command, the fill of
+memory 3 held the stream for 85 cycles, and with the request not dropped at its grant the two fills held it
+for 160 and 370 cycles. With it raised for any pending memory command, vectors of the first stream came
+7 cycles apart and the fills held the stream for over 500 cycles. With the grant blind to the word in
+flight, the write to memory 2 and the fill of memory 0 left words that no count of updates gives, while the
+four reads passed. With a read's halves swapped after a wait, all four reads returned words of no update.
+These copies are not kept as make targets. Built in Verilator, the bench prints the same lines, cycle for
+cycle, as in the simulator on the RTL of ``43ab292`` and of ``f99156a`` (seed 1).
+
 ``make r12-compare`` runs the bench's workload run (``test=workload``) under scripts/trace_tb.sv, which writes
 the block's outputs once a ``clk`` cycle, on release 1.0's RTL and on the working tree's, both at the
 package's LANES and with ``swap_ready`` high as that run keeps it. Both bench runs must pass, and
@@ -282,6 +331,18 @@ cut short, and on an empty trace.
    * - ``make test-lanes-six``
      - release 1.0, the two edited copies
      - Both runs fail as required (a test write still open after 400 ``pclk`` cycles, and wrong power words).
+   * - ``make lanes-six``, seed 1
+     - ``43ab292`` at LANES = 6
+     - Fail: the reads and writes take 163 to 164 ``pclk`` cycles and the fills 510 and 594, each ending
+       after its stream's last vector.
+   * - ``make lanes-six``, seeds 1 to 8
+     - ``f99156a`` at LANES = 6
+     - Pass at each seed: 2,451 vectors, reads and writes 14 to 16 ``pclk`` cycles (35 to 40 ``clk``
+       cycles), fills 318 to 320 (795 to 800 ``clk`` cycles), the stream held 10 to 13 cycles by each
+       access.
+   * - ``make test-lanes-six``
+     - the two edited copies and ``43ab292``
+     - All three runs fail as required, in about 11 s.
    * - ``make r12-compare``
      - ``3a5554d`` against the working tree with the RTL of ``16ab5ee``, LANES = 3
      - Pass: 5,432 export words equal cycle for cycle, 7,256 proposals (7,220 two cycles earlier and 36 one
@@ -748,9 +809,12 @@ Not covered
   pass of the run list. SWAP_DROPS, whose vectors drop eight proposals each, is saturated in the registers
   run.
 * The sign-off bench runs only the built LANES = 3. ``make lanes-six`` runs six lanes outside CI, where the
-  proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, but
-  its test accesses keep clear of the word in flight, so the wait for a write-back is exercised at three
-  lanes only (``test=collisions,seed=7``). LANES = 4 and 5 are run by neither.
+  proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, and
+  its streams of one word make test reads, writes and fills wait for a write-back. LANES = 4 and 5 are run
+  by neither.
+* A test read of a streamed word that lands between an update's read and its write-back returns the word
+  before that update, which a read landing just before the update's read also returns. The ports can't
+  tell the two apart, so only a test write or a fill shows such a landing.
 * A mask that takes effect up to 8 edges late can't be told apart at the ports. The core writes
   SWAP_ENABLE 10 to 11 edges after the setup phase and the transfer ends 8 to 10 edges after that, so such a
   design still meets the rule of review row R15. Delays of 1 to 8 edges survived the bench, 9 was caught on
