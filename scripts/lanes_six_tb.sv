@@ -524,11 +524,11 @@ module lanes_six_tb;
     end
   endtask
 
-  // An access to the streamed word waits at most R + m + 7 cycles of clk for the
-  // word's write-back, with feq_ready low, so the stream loses at most that and a
-  // slot. Its transfer takes a memory command's 10 pclk cycles, the wait, and one
-  // more for the crossing. A fill also writes one word in each edge that the stream
-  // leaves its macro, four of six.
+  // An access to the streamed word takes its cycle at most R + m + 7 cycles of clk
+  // after it finds the word in flight, and feq_ready is low only within that, so the
+  // stream loses at most that. Its transfer takes a memory command's 10 pclk cycles,
+  // the wait, and one more for the crossing. A fill also writes one word in each edge
+  // that the stream leaves its macro, four of six.
   function automatic int word_wait_cycles(int memory);
     return READ_EDGE + memory + 7;
   endfunction
@@ -602,7 +602,7 @@ module lanes_six_tb;
     address = tone / 2;
     vectors = (command == COMMAND_FILL) ? WORD_FILL_VECTORS : WORD_ACCESS_VECTORS;
     limit = word_command_limit(memory, command);
-    held_limit = word_wait_cycles(memory) + SLOT_CYCLES;
+    held_limit = word_wait_cycles(memory);
     case (command)
       COMMAND_READ: name = "read";
       COMMAND_WRITE: name = "write";
