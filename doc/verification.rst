@@ -272,7 +272,7 @@ checks the following:
   each of the four edges of six that the stream leaves its macro, 768 ``clk`` cycles, so its limits are 325
   and 326 cycles for memories 0 and 3. The stream must still be running when the transfer ends.
 * Outside such a transfer every interval is the 6-cycle slot. Inside it the stream may be held, by at most
-  R + m + 7 cycles and a slot in all.
+  R + m + 7 cycles in all, since ``feq_ready`` is low only while the access waits for its cycle.
 * A test read returns the word after a whole number of the stream's updates, at least those that read the
   word before the setup phase and at most those that read it before the transfer ended. The run prints
   which update it matched.
@@ -303,7 +303,7 @@ for 160 and 370 cycles. With it raised for any pending memory command, vectors o
 flight, the write to memory 2 and the fill of memory 0 left words that no count of updates gives, while the
 four reads passed. With a read's halves swapped after a wait, all four reads returned words of no update.
 These copies are not kept as make targets. Built in Verilator, the bench prints the same lines, cycle for
-cycle, as in the simulator on the RTL of ``43ab292`` and of ``f99156a`` (seed 1).
+cycle, as in the simulator on the RTL of ``43ab292`` and of ``79efbc2`` (seed 1).
 
 ``make r12-compare`` runs the bench's workload run (``test=workload``) under scripts/trace_tb.sv, which writes
 the block's outputs once a ``clk`` cycle, on release 1.0's RTL and on the working tree's, both at the
@@ -336,7 +336,7 @@ cut short, and on an empty trace.
      - Fail: the reads and writes take 163 to 164 ``pclk`` cycles and the fills 510 and 594, each ending
        after its stream's last vector.
    * - ``make lanes-six``, seeds 1 to 8
-     - ``f99156a`` at LANES = 6
+     - ``79efbc2`` (the RTL of ``f99156a``) at LANES = 6
      - Pass at each seed: 2,451 vectors, reads and writes 14 to 16 ``pclk`` cycles (35 to 40 ``clk``
        cycles), fills 318 to 320 (795 to 800 ``clk`` cycles), the stream held 10 to 13 cycles by each
        access.
