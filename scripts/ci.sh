@@ -10,6 +10,8 @@ steps=(
   "netlist comparison fails a changed gate:test-nse-netlist-release"
   "bench and model without the define equal release 1.4's:bench-release"
   "bench comparison fails an edited model:test-bench-release"
+  "six-lane bench with streamed power words:lanes-six"
+  "six-lane bench fails edited releases and the RTL before the power request:test-lanes-six"
   "synthesis to placement:place"
   "floorplan conformance:floorplan-check"
   "floorplan check fails a bad layout:test-floorplan-check"
