@@ -352,12 +352,13 @@ test-trace-compare: $(TRACE_DIR)/sky130.trace $(TRACE_DIR)/ihp.trace
 # Runs outside CI that hold the RTL to release 1.0, whose commit is RELEASE_1_0.
 RELEASE_1_0 ?= 3a5554d
 
-# $(1) design folder holding design.json, $(2) package in its place, $(3) list written
+# $(1) design folder, $(2) package in its place, $(3) list written, $(4) design list in the
+# folder if not design.json
 define design_list
-	@python3 -c 'import json, sys; root, package = sys.argv[1:3]; \
-	  files = json.load(open(root + "/design.json"))["files"]; \
+	@python3 -c 'import json, sys; root, package, design = sys.argv[1:4]; \
+	  files = json.load(open(root + "/" + design))["files"]; \
 	  print("\n".join(package if name == "rtl/nse_pkg.sv" else root + "/" + name for name in files))' \
-	  $(1) $(2) > $(3)
+	  $(1) $(2) $(or $(4),design.json) > $(3)
 endef
 
 # six lanes, outside CI
@@ -597,6 +598,92 @@ test-lanes-six-swap: $(KIT_IHP)/kit.mk
 	@grep -E '^FAIL' $(LANES_SIX_DIR)/swap_no_mask.out | head -4
 	@grep -Eq "$(LANES_SIX_SWAP_EXPECT)" $(LANES_SIX_DIR)/swap_no_mask.out
 	@echo "test-lanes-six-swap: the run failed the RTL without the mask, as it must"
+
+# nse2k at five lanes, outside CI
+# A steady stream of one power word under test reads, a fill and test writes of that word, on
+# a copy of the package with LANES = 5, built with nse2k's defines and design list. Power pair
+# 3's relay stage makes its window as long as the slot there. LANES_FIVE_COMMIT runs that
+# commit's RTL instead of the working tree's.
+LANES_FIVE_DIR := $(BUILD)/lanes5_nse2k
+LANES_FIVE_COMMIT ?=
+LANES_FIVE_LIMIT ?= 900
+LANES_FIVE_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("design_nse2k.json")).get("defines") or {}; \
+  print(" ".join(name + ("=" + str(value) if str(value) else "") for name, value in defines.items()))')
+
+.PHONY: lanes-five-nse2k test-lanes-five-nse2k lanes-five-nse2k-case
+
+lanes-five-nse2k: RTL_DEFINES := $(LANES_FIVE_DEFINES)
+
+# $(1) run name, $(2) design folder
+define lanes_five
+	@rm -rf $(LANES_FIVE_DIR)/$(1)
+	@mkdir -p $(LANES_FIVE_DIR)/$(1)
+	@test -f $(2)/design_nse2k.json || { echo "FAIL lanes_five_nse2k: no design of nse2k in $(2)"; exit 1; }
+	@sed -E 's/^( *parameter int LANES = )[0-9]+;/\15;/' $(2)/rtl/nse_pkg.sv > $(LANES_FIVE_DIR)/$(1)/nse_pkg.sv
+	@grep -q '^ *parameter int LANES = 5;' $(LANES_FIVE_DIR)/$(1)/nse_pkg.sv \
+	  || { echo "FAIL lanes_five_nse2k: no LANES parameter in $(2)/rtl/nse_pkg.sv"; exit 1; }
+	$(call design_list,$(2),$(LANES_FIVE_DIR)/$(1)/nse_pkg.sv,$(LANES_FIVE_DIR)/$(1)/files.f,design_nse2k.json)
+	@echo "nse2k at five lanes on $(if $(filter .,$(2)),the working tree,$(2))"
+	@timeout $(LANES_FIVE_LIMIT) $(SIM_CHECK) lanes_five_nse2k_tb +seed=$(SIM_SEED) tb/nse_model_pkg.sv \
+	  scripts/lanes_five_nse2k_tb.sv -f $(LANES_FIVE_DIR)/$(1)/files.f $(IHP_MODELS) > $(LANES_FIVE_DIR)/$(1)/sim.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(lanes_five|PASS|FAIL)' $(LANES_FIVE_DIR)/$(1)/sim.log || true; \
+	grep -E -A1 '^ERROR' $(LANES_FIVE_DIR)/$(1)/sim.log | head -20 || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS lanes_five_nse2k' $(LANES_FIVE_DIR)/$(1)/sim.log; then \
+	  grep -q '^FAIL lanes_five_nse2k' $(LANES_FIVE_DIR)/$(1)/sim.log || echo "FAIL lanes_five_nse2k: the simulation ended with status $$status"; \
+	  exit 1; \
+	fi
+endef
+
+# the commit's RTL and nse2k's design list, unpacked for a run
+$(LANES_FIVE_DIR)/commit_%/design_nse2k.json:
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $* rtl design_nse2k.json | tar -x -C $(@D)
+
+lanes-five-nse2k: $(KIT_IHP)/kit.mk $(if $(LANES_FIVE_COMMIT),$(LANES_FIVE_DIR)/commit_$(LANES_FIVE_COMMIT)/design_nse2k.json)
+	$(call lanes_five,$(if $(LANES_FIVE_COMMIT),run_$(LANES_FIVE_COMMIT),working),$(if $(LANES_FIVE_COMMIT),$(LANES_FIVE_DIR)/commit_$(LANES_FIVE_COMMIT),.))
+
+# the edit goes to a copy of the working tree's RTL, never to rtl/
+lanes-five-nse2k-case: RTL_DEFINES := $(LANES_FIVE_DEFINES)
+lanes-five-nse2k-case: $(KIT_IHP)/kit.mk
+	@rm -rf $(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design
+	@mkdir -p $(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design
+	@cp -r rtl design_nse2k.json $(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design/
+	@sed -f tests/cases/$(LANES_FIVE_CASE).sed rtl/nse_memctl.sv > $(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design/rtl/nse_memctl.sv
+	@! cmp -s rtl/nse_memctl.sv $(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design/rtl/nse_memctl.sv \
+	  || { echo "FAIL lanes_five_nse2k: tests/cases/$(LANES_FIVE_CASE).sed changed nothing"; exit 1; }
+	$(call lanes_five,$(LANES_FIVE_CASE),$(LANES_FIVE_DIR)/$(LANES_FIVE_CASE)_design)
+
+# The run must fail on the RTL before the memory control requested cycles for a word in
+# flight, where a test read of the relayed pair's streamed word waits as long as the stream,
+# and on two edits of the working tree's memory control: an access that no longer waits for
+# its word in flight, whose test writes and fill are lost under the update's write-back, and
+# a request that outlives its grant and holds feq_ready low one cycle too long.
+LANES_FIVE_STARVED ?= 43ab292
+LANES_FIVE_CASES := lanes_five_flight_ignored lanes_five_request_held
+LANES_FIVE_EXPECT_starved := ^FAIL cycle [0-9]+: read of the streamed word of relayed pair 3 took [0-9]+ pclk cycles
+LANES_FIVE_EXPECT_lanes_five_flight_ignored := ^FAIL cycle [0-9]+: pair 3 streamed word reads [0-9a-f]+ after the stream, which is the test write
+LANES_FIVE_EXPECT_lanes_five_request_held := ^FAIL cycle [0-9]+: vector accepted [0-9]+ cycles after the last one under a steady stream
+
+test-lanes-five-nse2k: $(KIT_IHP)/kit.mk
+	@mkdir -p $(LANES_FIVE_DIR)
+	@if $(MAKE) --no-print-directory lanes-five-nse2k LANES_FIVE_COMMIT=$(LANES_FIVE_STARVED) \
+	  > $(LANES_FIVE_DIR)/starved.out 2>&1; then \
+	  cat $(LANES_FIVE_DIR)/starved.out; echo "test-lanes-five-nse2k: the run passed $(LANES_FIVE_STARVED)"; exit 1; \
+	fi
+	@for case in $(LANES_FIVE_CASES); do \
+	  if $(MAKE) --no-print-directory lanes-five-nse2k-case LANES_FIVE_CASE=$$case > $(LANES_FIVE_DIR)/$$case.out 2>&1; then \
+	    cat $(LANES_FIVE_DIR)/$$case.out; echo "test-lanes-five-nse2k: the run passed $$case"; exit 1; \
+	  fi; \
+	done
+	@for case in starved $(LANES_FIVE_CASES); do \
+	  grep -E '^FAIL' $(LANES_FIVE_DIR)/$$case.out | head -3; \
+	done
+	@grep -Eq '$(LANES_FIVE_EXPECT_starved)' $(LANES_FIVE_DIR)/starved.out
+	@grep -Eq '$(LANES_FIVE_EXPECT_lanes_five_flight_ignored)' $(LANES_FIVE_DIR)/lanes_five_flight_ignored.out
+	@grep -Eq '$(LANES_FIVE_EXPECT_lanes_five_request_held)' $(LANES_FIVE_DIR)/lanes_five_request_held.out
+	@echo "test-lanes-five-nse2k: the run failed $(LANES_FIVE_STARVED) on the starved read and both edited memory controls, as it must"
 
 # clock-gate holds
 # A group whose gate is wider than its old load condition asserts that it holds while the
