@@ -686,6 +686,99 @@ proposal edges (compared log by log without the simulator's own closing lines).
 The three surviving control mutants of both levels are those listed above and in section "Not covered". The
 port check of proposal edges did not catch them, since none moves a judge edge or a proposal.
 
+Five lanes of nse2k
+~~~~~~~~~~~~~~~~~~~
+
+Power pair 3 of ``nse2k`` reaches the power update through its relay stage, so its macro reads at R + m - 1
+and writes back at R + m + 6. At LANES = 5 the slot is 8 cycles and R = 9, so under a steady stream of one
+power word that window of eight edges leaves the word no free cycle, and the memory control holds
+``feq_ready`` low for an access that finds the word in flight (the specification's sections "Memories" and
+"Schedules of nse2k"). ``make lanes-five-nse2k`` runs a bench of its own (scripts/lanes_five_nse2k_tb.sv) on a
+copy of the package with LANES = 5, built with ``nse2k``'s define and design list. It runs in the simulator
+outside CI, in about 4 s, and ``LANES_FIVE_COMMIT`` runs a commit's RTL instead of the working tree's.
+
+The bench fills the tone table with size 4 on every line, sets k_pow = 3 and holds ``feq_valid`` high with
+tones 1,500 and 1,501 in turn, ``first`` on 1,500, so that every vector updates word 750 (bank 1, word 238) of
+every pair. During the stream it reads that word once from pair 0 and six times from pair 3, fills pair 3,
+reads the word and two other words of pair 3, writes the word in pair 3 and in pair 0, and reads it again from
+both. The stream ends 24 vectors after the last access, or at 1,500 vectors if an access never ends.
+
+Every memory command must end while the stream still runs, and within a limit counted in ``pclk`` cycles from
+the setup phase to ``apb_pready``. An access to a free macro takes 9 or 10, and a wait of D ns in the core
+adds at most ceil(D / 20 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Access under the stream
+     - Longest wait in the core
+     - Limit (``pclk`` cycles)
+   * - streamed word of pair 0, or another word
+     - 7 ``clk`` cycles, up to the cycle after the write-back
+     - 14, with one more for the crossing as in the six-lane run
+   * - streamed word of pair 3
+     - 21 ``clk`` cycles, R + m + 8 = 20 after the access first finds the word in flight and one at the read
+       edge before that
+     - 19
+   * - fill of pair 3
+     - 1,389 ``clk`` cycles, 1,023 words in at least 6 of every 8 cycles and 21 at the streamed word
+     - 566
+
+Each interval between acceptances under the stream must be 8 to 21 cycles. The last vector accepted before a
+hold writes back 18 cycles (R + m + 6) after its acceptance, the access takes the next cycle, and
+``feq_ready`` is high again one cycle later.
+
+Words are checked against the model's power update. The bench keeps the slicer errors that the model computes
+for each accepted vector and replays the model's update from the last known content of the word, which is
+zero after the clear and then the data of the fill or test write. The read and write-back edges above give
+the updates that may have landed before an access began and before it ended, and a test read must return
+the word after one of them. A fill or test write restarts the replay from its data after any update of its
+own window, so a write that an update's write-back overwrote fails the next read or the read-back. After the
+stream the bench reads back all 1,024 words of pair 3, which must hold the fill's data except word 750, which
+must be the test write followed by every later update. Word 750 of pair 0 is checked in the same way, that of
+pairs 1 and 2 must equal the model, and word 238 in bank 0 of every pair must still hold zero or the fill.
+
+``make test-lanes-five-nse2k`` requires three failures. Commit ``43ab292``, the RTL before the request for a
+word in flight, must fail on pair 3's first read, which waits as long as the stream. A copy of the memory
+control whose power access no longer waits for a word in flight (tests/cases/lanes_five_flight_ignored.sed)
+must lose a test write, and a copy whose request outlives its grant by a cycle
+(tests/cases/lanes_five_request_held.sed) must give a longer interval.
+
+.. code-block:: text
+
+   FAIL cycle 13689: read of the streamed word of relayed pair 3 took 4752 pclk cycles (11880 clk cycles), limit 19
+   FAIL cycle 13689: read of the streamed word of relayed pair 3 ended after the stream had stopped at 1500 vectors
+   FAIL lanes_five_nse2k: 2 failures
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Design
+     - Result
+   * - ``make lanes-five-nse2k``, seeds 1 to 8
+     - RTL of ``f99156a``, LANES = 5
+     - Pass at each seed: 357 or 358 vectors, intervals of 8 to 21 cycles with 10 holds, accesses to pair
+       3's streamed word 35 to 45 ``clk`` cycles (at most 18 ``pclk`` cycles), to pair 0's 24 to 30 (at most
+       12), the fill 559 or 560 ``pclk`` cycles (1,397 or 1,400 ``clk``), and every word equal to the
+       replayed model
+   * - ``make lanes-five-nse2k LANES_FIVE_COMMIT=43ab292``
+     - ``43ab292``, LANES = 5
+     - Fail as above. Pair 0's read ended in 11 ``pclk`` cycles, and every interval was 8 cycles
+   * - ``make test-lanes-five-nse2k``
+     - ``43ab292`` and the two edited copies
+     - All three fail as required. The lost fill and test writes show as reads that match no replay, and
+       the held request as an interval of 22 cycles
+
+The same bench built with Verilator by hand gave the same figures on seed 1, and the same failure on
+``43ab292``. A scratch copy that also watched the memory control on seeds 1, 3 and 7 saw pair 3's accesses
+granted up to 20 cycles after they first found the word in flight, which is the bound itself. A test read that lands between an update's read and its write-back returns the word before the
+update, which the replay also accepts, so only writes and fills can show that order. With ``clk`` at 8.0 ns a
+``pclk`` edge meets ``clk`` at only two offsets in a run, so the eight seeds give two sets of transfer
+lengths.
+
 Memory power
 ------------
 
@@ -750,7 +843,8 @@ Not covered
 * The sign-off bench runs only the built LANES = 3. ``make lanes-six`` runs six lanes outside CI, where the
   proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, but
   its test accesses keep clear of the word in flight, so the wait for a write-back is exercised at three
-  lanes only (``test=collisions,seed=7``). LANES = 4 and 5 are run by neither.
+  lanes only (``test=collisions,seed=7``). LANES = 4 is run by neither. At LANES = 5 only ``make
+  lanes-five-nse2k`` runs, for ``nse2k``, and it exports no group and judges no vector.
 * A mask that takes effect up to 8 edges late can't be told apart at the ports. The core writes
   SWAP_ENABLE 10 to 11 edges after the setup phase and the transfer ends 8 to 10 edges after that, so such a
   design still meets the rule of review row R15. Delays of 1 to 8 edges survived the bench, 9 was caught on
