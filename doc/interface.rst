@@ -76,7 +76,8 @@ S = ceil(36 / LANES) cycles apart (12 cycles at the built LANES = 3). ``feq_read
 * for up to two cycles when the memory control takes a cycle of the tone table for a test access, and the
   access uses the first;
 * at six lanes, while a test access to a power word waits for the word's write-back, from the second cycle
-  after the access first finds the word in flight until the cycle after the access takes its cycle;
+  after the access first finds the word in flight until the cycle after the access takes its cycle (in
+  ``nse2k`` also at five lanes for power pair 3, section "When requests meet in nse2k");
 * while the covariance snapshot is busy or the export FIFO holds a word, if the last accepted vector was
   the fifteenth tone (tone mod 16 = 14) of a group sum that is open and complete so far. The group's last
   tone is then accepted only when its export can start at once, so the export latency is fixed.
@@ -580,7 +581,10 @@ below add what the banks and the seven covariance memories bring, and the edge a
    * - Test write or read of a power word that a read-modify-write is updating
      - As in ``nse``. The access waits for the write-back, so a test write comes last and a test read
        returns the updated word. The word at the same address in the other bank is another word, and an
-       access to it does not wait for this update.
+       access to it does not wait for this update. The relayed pair 3 reads one edge earlier and writes
+       back one edge later, so at five lanes its window fills the slot. An access to its word in flight then
+       holds ``feq_ready`` low as at six lanes in ``nse`` and takes its cycle at most R + m + 8 cycles (20)
+       after it first finds the word in flight.
    * - Test access to the other bank of a power pair while a vector updates one bank
      - The access lands in a free cycle of its own macro and does not change the update in flight.
    * - Test access to any of the seven covariance memories while a group is averaged

@@ -236,9 +236,10 @@ Runs outside CI
 ---------------
 
 Two make targets hold the shared power update of release 1.1 to what the locked bench cannot show at three
-lanes. They run in the simulator outside CI, because each builds a design that CI does not build: ``make
-lanes-six`` a copy of the RTL whose package sets LANES = 6, and ``make r12-compare`` release 1.0's RTL
-(commit ``3a5554d``) beside the working tree. Each has a test target that must see it fail.
+lanes. Each builds a design that sign-off does not judge: ``make lanes-six`` a copy of the RTL whose package
+sets LANES = 6, and ``make r12-compare`` release 1.0's RTL (commit ``3a5554d``) beside the working tree. Each
+has a test target that must see it fail. CI runs ``make lanes-six`` and ``make test-lanes-six`` (15 s
+together), as it does ``make lanes-five-nse2k`` and its test below, and ``make r12-compare`` stays outside it.
 
 ``make lanes-six`` runs a bench of its own (scripts/lanes_six_tb.sv) against the reference model. It sets
 k_pow = 3 and k_cov = 2 and thresholds that differ by size, and fills a tone table of 256 tones in which every
@@ -755,8 +756,8 @@ and writes back at R + m + 6. At LANES = 5 the slot is 8 cycles and R = 9, so un
 power word that window of eight edges leaves the word no free cycle, and the memory control holds
 ``feq_ready`` low for an access that finds the word in flight (the specification's sections "Memories" and
 "Schedules of nse2k"). ``make lanes-five-nse2k`` runs a bench of its own (scripts/lanes_five_nse2k_tb.sv) on a
-copy of the package with LANES = 5, built with ``nse2k``'s define and design list. It runs in the simulator
-outside CI, in about 4 s, and ``LANES_FIVE_COMMIT`` runs a commit's RTL instead of the working tree's.
+copy of the package with LANES = 5, built with ``nse2k``'s define and design list. CI runs it and its test,
+16 s together, and ``LANES_FIVE_COMMIT`` runs a commit's RTL instead of the working tree's.
 
 The bench fills the tone table with size 4 on every line, sets k_pow = 3 and holds ``feq_valid`` high with
 tones 1,500 and 1,501 in turn, ``first`` on 1,500, so that every vector updates word 750 (bank 1, word 238) of
@@ -901,7 +902,7 @@ Not covered
   one on average over a long run, so it would take about 65,000 vectors, or nearly 800,000 cycles, in every
   pass of the run list. SWAP_DROPS, whose vectors drop eight proposals each, is saturated in the registers
   run.
-* The sign-off bench runs only the built LANES = 3. ``make lanes-six`` runs six lanes outside CI, where the
+* The sign-off bench runs only the built LANES = 3. ``make lanes-six`` runs six lanes in CI, where the
   proposal drops that only LANES = 6 can cause with ``swap_ready`` high are counted against SWAP_DROPS, and
   its streams of one word make test reads, writes and fills wait for a write-back. LANES = 4 is run by
   neither. At LANES = 5 only ``make lanes-five-nse2k`` runs, for ``nse2k``, and it exports no group and

@@ -25,6 +25,8 @@ steps=(
   "nse2k's netlist equals release 1.5's:nse2k-netlist-release"
   "nse2k netlist comparison fails a changed gate:test-nse2k-netlist-release"
   "nse2k judge edges at export latency 9:LEVEL=nse2k bench-latency-nine"
+  "nse2k five-lane bench with a streamed power word:lanes-five-nse2k"
+  "nse2k five-lane bench fails the RTL before the power request and edited memory controls:test-lanes-five-nse2k"
   "nse2k synthesis to placement:LEVEL=nse2k place"
   "nse2k floorplan conformance:LEVEL=nse2k floorplan-check"
   "nse2k floorplan check fails a bad layout:LEVEL=nse2k test-floorplan-check"
