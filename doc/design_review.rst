@@ -260,8 +260,8 @@ simulation are named as ``+next`` gives them, after the run they follow.
      - Own scan shift check on the ECO's layout netlist, sign-off slack in shift mode, chain lengths in run
        record "Release 1.2 ECO"
    * - R15
-     - A register write over APB lasts 6 to 8 cycles of ``pclk`` (120 to 160 ns), longer than a 12-cycle
-       slot, so a vector is accepted during every write and judged after the transfer ends. The rule left
+     - A register write over APB lasts 8 or 9 cycles of ``pclk`` (160 to 180 ns), longer than a 12-cycle
+       slot, so a vector is accepted during every write and judged in its last cycles or after it. The rule left
        that, the commonest case, open, so the bench could not check it and a mutant that latched the bit at
        acceptance would survive.
      - medium

@@ -413,9 +413,9 @@ landed. A test write to that word therefore comes last, and a test read returns 
 lanes the window fills the slot, and a steady stream of one tone reads the word again at the edge after each
 write-back, so the word would never be free. The memory control therefore raises a request when an access
 finds its word in flight, and the input stage then holds ``feq_ready`` low until the access has been
-granted. The vectors already accepted finish, the cycle after the last write-back is free, and the access
-is granted at most R + m + 7 edges after it first found the word in flight. The request is built only for a
-memory whose window is as long as the slot, so at three to five lanes the block has no such logic. Test
+granted. The vectors already accepted finish, and the cycle after the last write-back is free (the
+interface gives the bound, section "When requests meet"). The request is built only for a memory whose
+window is as long as the slot, so at three to five lanes the block has no such logic. Test
 accesses to other words of the same memory may land between the two edges. A test read never takes the
 datapath's read edge, so the word that stage 1 takes from the read register is always the datapath's. On the
 covariance memories a test access waits while the averager works on a group, until the group's last entry
