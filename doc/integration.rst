@@ -624,6 +624,13 @@ of its own. Either reset may be used alone, with the effects below (interface, s
 No port accepts a transfer while the logic behind it is in reset, and ``apb_pready`` stays low while the
 bridge is in reset. Every tone is unloaded after a core reset until software fills the tone table.
 
+The power update's code registers have no reset and load only for a vector with a loaded line. In a
+four-state RTL simulation an ``eval`` vector that reaches the monitor before any such vector has passed
+therefore compares unknown codes, so ``swap_valid`` goes X and the monitor's assertion ``no_left_over``
+fails. The block proposes nothing for an unloaded line, whatever the codes hold, and sign-off's gate-level
+runs from random and all-ones starts pass. A chip simulation in four states should send a vector with a
+loaded line and neither ``hold`` nor ``eval`` before the first ``eval`` vector.
+
 Scan test
 ---------
 
