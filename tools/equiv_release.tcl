@@ -76,6 +76,67 @@ foreach name {ref.v ref.v.boxes ref.findings net.v} {
     }
 }
 
+# ports added since the old release
+# An input that the old module lacks is tied low in a copy of the netlist, and an
+# output that it lacks is taken off it, so that the rest is compared as before. A
+# port that the old module has and the new one lacks stops the check.
+proc ports_of {text} {
+    set ports [dict create]
+    foreach {- direction name} [regexp -all -line -inline {^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;} $text] {
+        dict set ports $name $direction
+    }
+    return $ports
+}
+set net_text [read_text [file join $inputs net.v]]
+set ref_ports [ports_of [read_text [file join $inputs ref.v]]]
+set net_ports [ports_of $net_text]
+if {![dict size $ref_ports] || ![dict size $net_ports]} {
+    stop 4 "no ports read from ref.v or net.v"
+}
+dict for {name direction} $ref_ports {
+    if {![dict exists $net_ports $name]} {
+        stop 4 "port $name of the old $top is no port of the new one"
+    }
+    if {[dict get $net_ports $name] ne $direction} {
+        stop 4 "port $name is an $direction of the old $top and an [dict get $net_ports $name] of the new one"
+    }
+}
+if {![regexp [format {module\s+%s\s*\(([^;]*)\)\s*;} $top] $net_text header port_list]} {
+    stop 4 "no module header of $top in net.v"
+}
+set names [lmap port [split $port_list ,] { string trim $port }]
+set added {}
+dict for {name direction} $net_ports {
+    if {[dict exists $ref_ports $name]} continue
+    set index [lsearch -exact $names $name]
+    if {$index < 0} {
+        stop 4 "added port $name is not in the header of $top"
+    }
+    set names [lreplace $names $index $index]
+    set declaration [format {^(\s*)%s(\s+(?:\[[^\]]*\]\s*)?)%s\s*;} $direction $name]
+    if {$direction eq "input"} {
+        set width 1
+        if {[regexp -line $declaration $net_text -> - range] && [regexp {\[(\d+):(\d+)\]} $range -> msb lsb]} {
+            set width [expr {abs($msb - $lsb) + 1}]
+        }
+        set edits [regsub -line $declaration $net_text "\\1wire\\2$name;\n\\1assign $name = ${width}'b0;" net_text]
+        lappend added "$name (input, tied low)"
+    } else {
+        set edits [regsub -line $declaration $net_text "\\1wire\\2$name;" net_text]
+        lappend added "$name (output, taken off)"
+    }
+    if {$edits != 1} {
+        stop 4 "could not edit the declaration of added port $name ($edits edits)"
+    }
+}
+if {[llength $added]} {
+    set start [string first $header $net_text]
+    set net_text [string replace $net_text $start [expr {$start + [string length $header] - 1}] \
+        "module $top\([join $names {, }]\);"]
+    write_text [file join $inputs net.v] $net_text
+}
+puts "equiv_release: ports added since the old release: [expr {[llength $added] ? [join $added {, }] : {none}}]"
+
 # clocks and test inputs of the module
 # Both clocks are listed where the module has them, and scan_en and test_mode are
 # held low, so that the functional behaviour alone is compared.
