@@ -99,6 +99,11 @@ equiv-release-units: $(EQUIV_RELEASE_OLD)/design.json
 EQUIV_RELEASE_BAD := $(EQUIV_RELEASE_DIR)/slicer_tie_source
 EQUIV_RELEASE_BAD_CASE := tests/cases/equiv_release_slicer_tie.sed
 
+# It must also fail as unequal on a copy whose input stage uses the power request, a port
+# added since release 1.4 and tied low in the proof, the wrong way round.
+EQUIV_RELEASE_ADDED := $(EQUIV_RELEASE_DIR)/request_inverted_source
+EQUIV_RELEASE_ADDED_CASE := tests/cases/equiv_release_request_inverted.sed
+
 test-equiv-release: $(KIT_IHP)/kit.mk
 	@rm -rf $(EQUIV_RELEASE_BAD)
 	@mkdir -p $(EQUIV_RELEASE_BAD)
@@ -115,3 +120,21 @@ test-equiv-release: $(KIT_IHP)/kit.mk
 	@grep -q '^FAIL equiv_release nse_slicer: unequal (' $(EQUIV_RELEASE_DIR)/slicer_tie.out \
 	  || { echo "test-equiv-release: the proof failed, but not as unequal"; exit 1; }
 	@echo "test-equiv-release: the proof found the changed slicer unequal, as it must"
+	@rm -rf $(EQUIV_RELEASE_ADDED)
+	@mkdir -p $(EQUIV_RELEASE_ADDED)
+	@cp -r rtl design.json $(EQUIV_RELEASE_ADDED)/
+	@sed -f $(EQUIV_RELEASE_ADDED_CASE) rtl/nse_input.sv > $(EQUIV_RELEASE_ADDED)/rtl/nse_input.sv
+	@changed=$$(diff rtl/nse_input.sv $(EQUIV_RELEASE_ADDED)/rtl/nse_input.sv | grep -c '^>' || true); \
+	[ "$$changed" = 1 ] || { echo "test-equiv-release: $(EQUIV_RELEASE_ADDED_CASE) changed $$changed lines, not one"; exit 1; }
+	@diff rtl/nse_input.sv $(EQUIV_RELEASE_ADDED)/rtl/nse_input.sv || true
+	@if $(MAKE) --no-print-directory equiv-release UNIT=nse_input EQUIV_RELEASE_SOURCE=$(EQUIV_RELEASE_ADDED) \
+	  EQUIV_RELEASE_NAME=request_inverted > $(EQUIV_RELEASE_DIR)/request_inverted.out 2>&1; then \
+	  cat $(EQUIV_RELEASE_DIR)/request_inverted.out; echo "test-equiv-release: the proof passed the inverted request"; exit 1; \
+	fi
+	@grep -E '^(equiv_release|FAIL)' $(EQUIV_RELEASE_DIR)/request_inverted.out
+	@grep -q '^equiv_release: ports added since the old release: power_request (input, tied low)' \
+	  $(EQUIV_RELEASE_DIR)/request_inverted.out \
+	  || { echo "test-equiv-release: the added input was not tied low"; exit 1; }
+	@grep -q '^FAIL equiv_release nse_input: unequal (' $(EQUIV_RELEASE_DIR)/request_inverted.out \
+	  || { echo "test-equiv-release: the proof failed, but not as unequal"; exit 1; }
+	@echo "test-equiv-release: the proof found the input stage with the inverted request unequal, as it must"

@@ -1,0 +1,1 @@
+s/^\(  *& \)~power_request$/\1power_request/
