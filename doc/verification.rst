@@ -552,7 +552,11 @@ budget (``EQUIV_RELEASE_BUDGET``, 900 s), a crash or a missing file fails. ``mak
 it on every module whose file differs from release 1.3's, and on the whole design when none does. Release 1.4
 adds no register, so no duplicate or precomputed register needs a proof or an assertion. The references
 take an unknown value in release 1.3's RTL (an array read out of range in nse_regs, nse_memctl and nse_cov)
-as free, as ``make equiv`` does.
+as free, as ``make equiv`` does. A port that the new module adds is tied low if it is an input and taken off
+if it is an output, so ``nse_input`` and ``nse_memctl``, which gained the power request after release 1.5, are
+proved for the request at its three-lane value of zero, and the proof of the whole design covers the request
+itself. ``make test-equiv-release`` also requires an unequal verdict on a copy of ``nse_input`` that uses the
+request the wrong way round.
 
 Release 1.5: nse2k
 ------------------
