@@ -658,10 +658,21 @@ record gives it:
      - 0.034, shift mode
      - 1 slew pin over
      - 6,568,338
+   * - power_word_stream, layouts rebuilt from f99156a, nse, SIGNOFF PASS
+     - 0.179
+     - 0.110
+     - passed
+     - 4,097,858
+   * - power_word_stream, layouts rebuilt from f99156a, nse2k, SIGNOFF OPEN (the pending slew row)
+     - 0.008
+     - 0.034, shift mode
+     - 1 slew pin over
+     - 6,568,338
 
 Release 1.2 ECO: runs/release_1_2_eco.rst. Release 1.2 sign-off: runs/release_1_2_signoff.rst. Release 1.3
 power measurement: runs/release_1_3_measurement.rst. Release 1.3 layout: runs/release_1_3_layout.rst. Release 1.3
 sign-off: runs/release_1_3_signoff.rst. Release 1.4 measurement: runs/release_1_4_measurement.rst. Release 1.4
 layout: runs/release_1_4_layout.rst. Release 1.4 sign-off: runs/release_1_4_signoff.rst. nse2k floorplan:
 runs/nse2k_floorplan.rst. nse2k placement: runs/nse2k_placement.rst. nse2k first full pass:
-runs/nse2k_first_signoff.rst. nse2k hand-off views: runs/nse2k_views.rst. nse2k closure: runs/nse2k_closure.rst.
+runs/nse2k_first_signoff.rst. nse2k hand-off views: runs/nse2k_views.rst. nse2k closure: runs/nse2k_closure.rst. Streamed power word:
+runs/power_word_stream.rst.
